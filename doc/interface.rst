@@ -135,7 +135,7 @@ Address  Name         Access  Reset       Fields
 FIT_LAST bits  Field
 =======  =====================================================
 5:0      threshold t
-8        near layer fallback (n < 3 or zero determinant)
+8        near layer fallback (n < 3, empty included, or zero determinant)
 9        far layer fallback
 10       near layer clamp
 11       far layer clamp
@@ -143,12 +143,17 @@ FIT_LAST bits  Field
 13       far layer empty
 =======  =====================================================
 
+The split always keeps the lowest used bin in the near layer, so bit 12 is
+never set. The far layer is empty only when every interior depth falls in one
+bin.
+
 ``CTRL.enable`` is read when a region would start. Clearing it stops
 admission at the next region boundary, and regions already admitted still
 leave. ``TIME_SCALE`` is sampled by the fitter once per tile, when the solve
-of that tile starts. The register value that applies to a tile is the one
-written before that tile's beat 255 was accepted plus 300 cycles; a write
-closer to that point may apply to the tile or to the next one.
+of that tile starts, which is within 480 cycles of the region's first beat.
+A write acknowledged before a region's first beat is accepted applies to that
+tile. A write during the region or its solve applies to that tile or to a
+later one.
 
 Register access
 ~~~~~~~~~~~~~~~

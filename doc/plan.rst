@@ -108,7 +108,9 @@ and the numerators for u are::
   Nu2 = A02*Su + A12*SXu + A22*SYu
 
 with Nv0, Nv1 and Nv2 from Sv, SXv and SYv. D is never negative. A00 and D
-need 35 and 45 bits, and the numerators 52 bits, all signed.
+need 35 and 45 bits, and the numerators 52 bits, all signed. The combined
+numerator Nu0 - 15 Nu1 - 15 Nu2 fits 56 signed bits, and the dividend
+N * 4096 fits 68.
 
 The fit is then expressed as a displacement at tile pixel (i, j) in units of
 1/4096 pixel, d(i, j) = p0 + p1 * i + p2 * j. For each of u and v:
@@ -185,7 +187,8 @@ depth in bits 47:32 and the coverage bit in bit 48. Bits 63:49 are zero.
 3. A pixel that no near sample covers and no valid far sample fills
    (disocclusion with nothing behind it) takes the fill colour with depth
    0xFFFF. The fill colour is the colour of the last valid far sample in the
-   same output row, to the left of the pixel, or 0 when the row has none yet.
+   same output row, to the left of the pixel, whether or not that sample won
+   its own pixel, or 0 when the row has none yet.
 
 The colour of each output pixel is bits 31:0 of its word.
 
