@@ -39,7 +39,10 @@ scan_out            out    50                chain outputs
 ==================  =====  ======  ========  ============================================
 
 Every input is sampled by a register at the port and every output is driven
-by one. Ingest, register port, clocks and scan pins are on the west edge and
+by one. The handshake inputs ``s_axis_tvalid``, ``s_axis_tuser[0]`` and
+``m_axis_tready`` also drive a few gates ahead of their registers, within their
+input budgets, because a registered ``s_axis_tready`` must stay high for a
+whole region and low outside a region that cannot be admitted. Ingest, register port, clocks and scan pins are on the west edge and
 the output pins on the east edge.
 
 Pixel format
@@ -116,8 +119,10 @@ parameters that the fitter computed from the same region and the
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. An unmapped address reads
-zero, and a write to it or to a read-only field is acknowledged and ignored.
+Addresses are byte addresses of 32-bit registers. Only the addresses in the
+table are mapped. Every other address, including one that is not a multiple
+of 4, reads zero, and a write to it or to a read-only field is acknowledged
+and ignored.
 
 =======  ===========  ======  ==========  =================================================
 Address  Name         Access  Reset       Fields
@@ -196,8 +201,8 @@ Core reset alone. All regions and tiles in flight are discarded and the
 registers, counters and status return to their reset values. An output tile
 in progress stops without its ``m_axis_tlast``, so the compositor must be
 reset with the core. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-first ``clk`` edge of the reset until 4 cycles after its release, and no beat
-is accepted in that time. A register access in progress is not repeated and
+first ``clk`` edge of the reset and for at least 4 cycles after its release
+(10 in the present design), and no beat is accepted in that time. A register access in progress is not repeated and
 its read data are kept. A request that arrives during the reset is served
 when the reset ends.
 
@@ -263,5 +268,11 @@ par_data         out   64     parameter word
 Parameter words. The fitter sends four words per tile, in tile order. Word 0
 holds the near layer's x parameters, word 1 its y parameters, and words 2 and
 3 those of the far layer. Each word holds p0 in bits 17:0, p1 in bits 33:18,
-p2 in bits 49:34 (signed) and the threshold t in bits 55:50. Bits 63:56 are
-zero. The top sends the words of each tile to the lane that took its region.
+p2 in bits 49:34 (signed) and the threshold t in bits 55:50, which is the
+same in all four words. Bits 63:56 are zero. A lane holds one parameter set,
+so the fitter sends a tile's words only after that tile's region has been
+admitted to the lane.
+
+A lane drives ``out_data`` and ``out_last`` to zero when ``out_valid`` is low.
+At most 2 beats leave a lane after it sees ``out_ready`` low. Its first bank
+read comes 2 cycles after an ``out_grant`` pulse when the tile is complete. The top sends the words of each tile to the lane that took its region.

@@ -192,6 +192,12 @@ depth in bits 47:32 and the coverage bit in bit 48. Bits 63:49 are zero.
 
 The colour of each output pixel is bits 31:0 of its word.
 
+Note that the near sample of a pixel is always the write just ahead of its
+far sample, so the forwarding path of the read-modify-write always selects it
+and the bank read data never reach the result. The read port, the forwarding
+path and the output-read priority are kept because they keep the composite
+correct for any order of samples.
+
 Schedule
 --------
 
@@ -213,7 +219,8 @@ Lane free for tile T + 4                     before cycle 1024
 ===========================================  ==================
 
 A lane starts its warp only when it has its parameters and beat 255 of its
-region. The moment pass of tile T + 1 starts only after the last read of tile
+region. When the apron rows arrive slowly the parameters can reach the lane
+before beat 255. The moment pass of tile T + 1 starts only after the last read of tile
 T, and the threshold and sums are copied into a second register set that the
 solve reads, so the moment pass and the solve of consecutive tiles overlap.
 
@@ -274,7 +281,11 @@ Clocks and resets
 other. In scan shift both run at 100 MHz.
 
 Each reset is asserted asynchronously and released synchronously in its own
-domain by ``lme_reset_sync``. Logic behind it uses synchronous reset, because
+domain by ``lme_reset_sync``. The east region has a second synchronizer on
+``rst_n`` so that ``m_axis_tvalid`` falls at the first edge of a reset. The two
+may release one cycle apart, which is harmless because nothing crosses between
+the regions in the first 10 cycles after a reset. Logic behind it uses
+synchronous reset, because
 no ASAP7 scan flop has an asynchronous one. The core reset reaches each
 partition through two pipeline registers, and every clock gate is open while
 its domain is in reset. ``test_mode`` holds clock gates open and takes resets
@@ -304,7 +315,9 @@ register, ingest registers sit in channel 1 (edge 1) and channel 3 (edge 2),
 lane 3's port register loads at edge 3, its write register at edge 4 and its
 banks are written at edge 5. From the edge at which lane 0's output bank takes
 the read address, its port register loads at edge 1, channel 1 at edge 2,
-channel 3 at edge 3 and the east port register at edge 4.
+channel 3 at edge 3 and the east port register at edge 4. Under an output
+stall the bound ends at the FIFO behind the east port register, where the beat
+waits.
 
 Each lane is about 96 by 104 um, with its eight macros in a north and a south
 row and the datapath in a 20 um band between them. The partitions route on
