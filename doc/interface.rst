@@ -112,6 +112,11 @@ RGBA8 as in the pixel format. ``m_axis_tuser[0]`` is set on beat 0 and
 ``m_axis_tlast`` is set on beat 63. A beat is held while ``m_axis_tready`` is
 low, and the output accepts any pattern of ``m_axis_tready``.
 
+With no output stall, beat 0 of a tile leaves at most 1056 cycles after the
+first beat of its region was accepted: the last source read comes before cycle
+1024 by the schedule of the design plan, and grant, pipeline and output path
+take at most 32 cycles more.
+
 The pixel values are those of the arithmetic in the design plan, with the
 parameters that the fitter computed from the same region and the
 ``TIME_SCALE`` value sampled for that tile.
@@ -122,7 +127,9 @@ Registers
 Addresses are byte addresses of 32-bit registers. Only the addresses in the
 table are mapped. Every other address, including one that is not a multiple
 of 4, reads zero, and a write to it or to a read-only field is acknowledged
-and ignored.
+and ignored. Bits outside the listed fields read zero and ignore writes.
+``TILES_IN``, ``TILES_OUT`` and the ``STATUS`` bits step within 8 cycles of the
+port transfer that they count.
 
 =======  ===========  ======  ==========  =================================================
 Address  Name         Access  Reset       Fields
@@ -155,10 +162,10 @@ bin.
 ``CTRL.enable`` is read when a region would start. Clearing it stops
 admission at the next region boundary, and regions already admitted still
 leave. ``TIME_SCALE`` is sampled by the fitter once per tile, when the solve
-of that tile starts, which is within 480 cycles of the region's first beat.
-A write acknowledged before a region's first beat is accepted applies to that
-tile. A write during the region or its solve applies to that tile or to a
-later one.
+of that tile starts. The value that applies to a tile is the one written
+before its first beat is accepted. A write acknowledged later than 300 cycles
+after its beat 255 applies to the next tile, and a write between may apply to
+either.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -167,7 +174,7 @@ The port uses a four-phase handshake on ``reg_clk``. You raise ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. You then
 lower ``reg_req``, and ``reg_ack`` falls afterwards. A new request may start
-once ``reg_ack`` is low. An access takes about 12 ``reg_clk`` cycles.
+once ``reg_ack`` is low. An access takes about 7 ``reg_clk`` cycles.
 
 When requests meet on one register the outcome is:
 
@@ -202,7 +209,8 @@ registers, counters and status return to their reset values. An output tile
 in progress stops without its ``m_axis_tlast``, so the compositor must be
 reset with the core. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
 first ``clk`` edge of the reset and for at least 4 cycles after its release
-(10 in the present design), and no beat is accepted in that time. A register access in progress is not repeated and
+(10 in the present design), and no beat is accepted in that time. No transfer
+happens at the first four rising ``clk`` edges after ``rst_n`` rises. A register access in progress is not repeated and
 its read data are kept. A request that arrives during the reset is served
 when the reset ends.
 

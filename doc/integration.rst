@@ -1,0 +1,162 @@
+Basenji-LME integration notes
+=============================
+
+Port budgets
+------------
+
+Every partition port is registered inside the partition, so a budget covers
+the top's side of one register-to-register path: the top register or the
+top register's setup, a buffer next to the partition pin, and one wire. The
+budgets below are the input and output delays of the partition constraints
+(constraints/lme_lane.func.sdc and constraints/lme_fitter.func.sdc). They
+count from the mean clock arrival at the partition's registers, and the
+sign-off configurations hold the constraints to them.
+
+One lane budget must hold at all four lane instances. Each row therefore takes
+its maximum delay from the lane whose route in the top is longest, and its
+minimum delay from the lanes that sit next to the channel that serves them.
+Three routes are longer than the others:
+
+- Lane 2's ingest and parameter ports are driven from the channel 1 stage,
+  across lane 1, which is 114 um from the middle of channel 1 to the west edge
+  of lane 2. Lane 2's ``ing_free`` returns over the same route.
+- Lane 1's output joins the chain in the unregistered channel 2 stage, so its
+  beat crosses lane 2 to the channel 3 register (about 102 um) after the merge
+  gates.
+- Lane 1's ``out_ready`` comes from the channel 3 register over the same
+  102 um.
+
+The estimates use the kit's LVT Liberty through OpenSTA and the platform's M6
+resistance and capacitance (11.9 ohm/um and 0.176 fF/um). Late figures are at
+SS and early ones at FF.
+
+===========================  =======  =======
+Element                      SS (ps)  FF (ps)
+===========================  =======  =======
+DFFHQNx1 clock to output     55       28
+BUFx4 into 4 fF              41       20
+BUFx4 into 21 fF (114 um)    61
+BUFx4 into 40 fF             85
+AO22x1 merge gate            25
+DFFHQNx1 setup               16-23
+114 um of M6, Elmore         14
+Half the tap-to-tap skew     15       15
+===========================  =======  =======
+
+Each maximum is the sum of the elements on the worst route, times the 5% late
+derate, plus half the 30 ps tap-to-tap skew, rounded up. Each minimum is the
+clock to output and a buffer at FF, times the 5% early derate, less half the
+skew, rounded down. Output minimums are 0, which the partition meets with its
+own clock to output.
+
+Lane (``lme_lane``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 30 8 5 5
+
+   * - Ports
+     - Worst instance and route
+     - Elements on the route (ps)
+     - Estimate
+     - Max
+     - Min
+   * - ``rst_n``, ``ing_*``, ``par_*`` (in)
+     - lane 2, from channel 1 across lane 1
+     - 55 + 85 (driver with the branch to channel 3) + 38
+     - 202
+     - 220
+     - 25
+   * - ``ing_free`` (out)
+     - lane 2, to channel 1 across lane 1
+     - 61 + 14 + 16
+     - 111
+     - 150
+     - 0
+   * - ``out_grant``, ``out_ready`` (in)
+     - lane 1, from channel 3 across lane 2
+     - 55 + 58 + 12
+     - 146
+     - 160
+     - 25
+   * - ``out_valid``, ``out_last``, ``out_data`` (out)
+     - lane 1, through channel 2 to channel 3
+     - 82 (valid fan-out) + 25 + 58 + 12 + 23
+     - 225
+     - 250
+     - 0
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - lane 3, to the top's west edge
+     - 100 (top port) + 4 repeaters of 66
+     - 392
+     - 500
+     - 25 and 0
+
+The wire to lane 2 also carries the branch on to the channel 3 stage, which
+is why its Elmore delay is 38 ps and not 14. The minimum of 25 ps comes from
+lanes 0, 1 and 3, whose channel register sits next to their west edge: 28 + 20
+at FF, times 0.95, less 15, is 31 ps.
+
+Fitter (``lme_fitter``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 30 8 5 5
+
+   * - Ports
+     - Worst instance and route
+     - Elements on the route (ps)
+     - Estimate
+     - Max
+     - Min
+   * - ``rst_n``, ``fit_*``, ``cfg_time_scale`` (in)
+     - from the west region registers
+     - 55 + 41
+     - 116
+     - 150
+     - 25
+   * - ``fit_free``, ``sts_fit_last`` (out)
+     - to the register file's read multiplexer
+     - 41 + 60 (read multiplexer) + 16
+     - 138
+     - 150
+     - 0
+   * - ``par_*`` (out)
+     - to channel 1 across lane 0 (108 um)
+     - 41 + 25 (lane decode) + 60 + 13 + 16
+     - 178
+     - 200
+     - 0
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - to the top's west edge
+     - as for the lane
+     - 392
+     - 500
+     - 25 and 0
+
+The fitter's ``par_valid`` is decoded into a per-lane valid in channel 0 before
+it crosses lane 0, so that decode is part of the fitter's output budget.
+
+A lane takes the rest of the 1000 ps period, less the 30 ps setup
+uncertainty, for its own side. That leaves 750 ps from an ingest pin to the
+lane's port register, and 720 ps from the lane's output register to an output
+pin. ``rst_n`` is budgeted with the west inputs, so its fan-out inside the
+partition must fit in those 750 ps.
+
+The scan chain ends are wired straight from the top's ``scan_in`` and
+``scan_out`` pins to the partitions, with no register in the top. They are
+timed in functional mode too, because the scan flops' data input keeps its
+timing check when ``scan_en`` is low. The top gives its own scan pins 100 ps,
+and the rest of the die crossing is the partitions' 500 ps.
+
+In shift mode every clock runs at 10 ns. The top's ports get 2.5 ns and the
+partitions' 3.0 ns, which covers the top's 2.5 ns and a crossing of the die.
+The minimums are the functional ones.
+
+The top's own ports follow the specification: 500 ps on the ingest port and
+its ``s_axis_tready``, 400 ps on the output port and its ``m_axis_tready``,
+and 4.0 ns on the register port against ``reg_clk``, each with a minimum of 0.
+Every port of every level is driven by a BUFx4_ASAP7_75t_R and loaded with
+4 fF. You can check the sums against flat timing, which reads all four lane
+instances. Until that runs, the figures in this section are estimates from
+unplaced cells and an ideal clock.
