@@ -79,7 +79,8 @@ bench_plusargs = $(PYTHON_EXE) -c "import json; print('\n'.join(json.load(open('
 
 $(BENCH_DIR)/Vbasenji_lme_tb: $(RTL) tb/basenji_lme_tb.sv $(wildcard tb/macros/*.v tb/models/*.v) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+	# Turn on the RTL's assertions, which the sign-off bench build leaves off
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
 	  --top-module basenji_lme_tb -Mdir $(BENCH_DIR)/obj -o ../Vbasenji_lme_tb \
 	  $(BENCH_FILES) tb/macros/*.v tb/models/*.v tb/basenji_lme_tb.sv
 

@@ -55,7 +55,7 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 # Scan chain ends, chain 9 on reg_clk and the rest on clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 50} {incr chain} {
+for {set chain 0} {$chain < 54} {incr chain} {
   if {$chain != 9} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"

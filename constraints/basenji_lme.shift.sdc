@@ -32,7 +32,7 @@ set register_port [at_mean_arrival reg_clk]
 # Tester ports on clk at a quarter of the shift period
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 50} {incr chain} {
+for {set chain 0} {$chain < 54} {incr chain} {
   if {$chain != 9} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"

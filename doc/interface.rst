@@ -34,8 +34,8 @@ reg_ack             out    1       reg_clk   access done
 reg_rdata           out    32      reg_clk   read data, valid while reg_ack is high
 scan_en             in     1                 scan shift enable
 test_mode           in     1                 scan test mode
-scan_in             in     50                chain inputs
-scan_out            out    50                chain outputs
+scan_in             in     54                chain inputs
+scan_out            out    54                chain outputs
 ==================  =====  ======  ========  ============================================
 
 Every input is sampled by a register at the port and every output is driven
@@ -229,14 +229,15 @@ Scan
 from the pins. With ``scan_en`` high the flops shift from ``scan_in[k]`` to
 ``scan_out[k]``. ``scan_out`` is inverted or not per chain, as the chain
 table of the integration notes says. Chains 0 to 9 are in the top (chain 9 on
-``reg_clk``), 10 to 17 in the fitter and 18 + 8 m to 25 + 8 m in lane m.
+``reg_clk``), 10 to 21 in the fitter and 22 + 8 m to 29 + 8 m in lane m.
 
 Partition ports
 ---------------
 
 Every partition port is registered inside the partition. Both partitions have
 ``clk``, ``rst_n`` (synchronous, already synchronized by the top),
-``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, 8 chains in a lane
+and 12 in the fitter.
 
 Lane (``lme_lane``):
 

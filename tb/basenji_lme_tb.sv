@@ -77,8 +77,8 @@ module basenji_lme_tb;
   wire [31:0] reg_rdata;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [49:0] scan_in = '0;
-  wire [49:0] scan_out;
+  logic [53:0] scan_in = '0;
+  wire [53:0] scan_out;
 
   basenji_lme dut (
     .clk           (clk),
