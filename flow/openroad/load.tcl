@@ -1,0 +1,71 @@
+# Design load
+
+set_thread_count 4
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+
+source [expr {[info exists ::env(SIZES)] ? $::env(SIZES) : "$flow_dir/sizes.tcl"}]
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$level/settings.tcl"}]
+
+# Read technology, cells and macros
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+foreach macro $level_macros {
+  lappend lef_files $platform/lef/$macro.lef
+}
+foreach partition $level_partitions {
+  lappend lef_files $::env(BUILD_ROOT)/$partition/abstract/$partition.lef
+}
+foreach lef $lef_files {
+  read_lef $lef
+}
+
+# Read Liberty for each corner, without the kit's warnings on arcs from output pins
+suppress_message STA 1212
+define_corners {*}$corners
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+  set tag [string toupper $corner]
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_LVT_${tag}_nldm_2*.lib.gz]] 0]
+  }
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+
+  # Read the RVT buffers for the ports' driving cell only
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+
+  # The macros have a typical view only, which the SDC derates
+  foreach macro $level_macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  foreach partition $level_partitions {
+    read_liberty -corner $corner $::env(BUILD_ROOT)/$partition/abstract/${partition}_$corner.lib
+  }
+}
+
+# Read constraints and stop on a name that matches nothing
+proc read_constraints {sdc} {
+  # Keep repair away from RVT, from flops without a scan twin and from the
+  # platform's narrow cells, which crowd the rows
+  set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DFFASRHQN*}
+
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {$failed} {
+    utl::error FLW 1 "Reading $sdc failed: $message"
+  }
+  set unmatched [regexp -all -line {^.*(not found|matches nothing|no (ports|pins|cells|nets|clocks) match).*$} $output]
+  if {$unmatched > 0} {
+    utl::error FLW 2 "$unmatched constraints in $sdc match nothing."
+  }
+
+  source $::platform/setRC.tcl
+}
+

@@ -1,0 +1,15 @@
+# Level sizes
+
+# Die width and height of each level in um. The core is the die. Widths are
+# whole 0.054 um sites and heights whole 0.27 um rows. The partitions are
+# resized from 54% utilization at RTL freeze.
+set level_sizes {
+  lme_lane      {96.012  104.76}
+  lme_fitter    {61.020  104.76}
+  basenji_lme   {535.000 107.00}
+}
+
+# Top regions west and east of the partitions, and the widest channel
+set top_west_region 21.0
+set top_east_region 21.0
+set top_channel_limit 12.0

@@ -1,0 +1,70 @@
+# Top power grid
+
+# M8 and M9 have no resistance in the platform's tables, so give them the
+# extraction rules' values before any grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# Rails and M5 straps in the top's own rows, M6 and M7 straps over the whole
+# strip, and the M8 and M9 mesh that the bumps feed
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 19.2 -extend_to_boundary
+
+# Vias above M5 at cut pitches that keep the deck's spacing
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions, whose M5 supply pins meet the M6 straps above them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $level_partitions \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
+
+# Bump sites on a 40 um grid for each rail, VSS offset by 20 um from VDD.
+# Each bump is fed at five points along its M9 strap under a 16 um pad.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set height [expr {[$die yMax] / double($dbu)}]
+set sources [open $build/power_sources.toml w]
+puts $sources "# Bump sites of the top level, on its M9 straps"
+puts $sources "\[power\]"
+foreach net {VDD VSS} first_row {13.5 33.5} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  set points {}
+  set sites 0
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x low high
+    for {set y $first_row} {$y < $height} {set y [expr {$y + 40.0}]} {
+      incr sites
+      foreach offset {-8 -4 0 4 8} {
+        set point [expr {$y + $offset}]
+        if {$point > $low + 0.5 && $point < $high - 0.5} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $point]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+  utl::info FLW 41 "$net has $sites bump sites on [llength $straps] M9 straps."
+}
+close $sources
