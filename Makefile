@@ -2,6 +2,9 @@
 
 SHELL := bash
 LEVELS := basenji_lme lme_lane lme_fitter
+
+# Keep every stage output, which make would delete as an intermediate file
+.SECONDARY:
 LEVEL ?= lme_lane
 BUILD_ROOT ?= build
 PYTHON_EXE ?= python3

@@ -330,6 +330,41 @@ def disocclusion_regions(rng):
 
 # Case files
 
+def stress_regions(rng, count=24):
+    regions = []
+    for index in range(count):
+        kind = index % 6
+        rows = []
+        for y in range(32):
+            row = []
+            for x in range(32):
+                # Pick pixels that push the sums, the split and the clamp to their ends
+                if kind == 0:
+                    pixel = Pixel(rng.getrandbits(32), rng.randrange(65536),
+                                  rng.randrange(-128, 128), rng.randrange(-128, 128))
+                elif kind == 1:
+                    depth = 1000 if (x + y) % 2 else 64000
+                    pixel = Pixel(rng.getrandbits(32), depth, 127 if x >= 16 else -128,
+                                  -128 if y >= 16 else 127)
+                elif kind == 2:
+                    pixel = Pixel(rng.getrandbits(32), rng.randrange(65536),
+                                  max(-128, min(127, 17 * (x - 16))), max(-128, min(127, -17 * (y - 16))))
+                elif kind == 3:
+                    near = rng.random() < 0.02
+                    pixel = Pixel(rng.getrandbits(32), 100 if near else 60000,
+                                  rng.randrange(-128, 128), rng.randrange(-128, 128))
+                elif kind == 4:
+                    pixel = Pixel(rng.getrandbits(32), 500 if y % 4 == 0 else 50000,
+                                  127 if x % 2 else -128, rng.randrange(-128, 128))
+                else:
+                    pixel = Pixel(rng.getrandbits(32), rng.choice((0, 65535, 2047, 2048, 30000)),
+                                  rng.choice((-128, 127, 0)), rng.choice((-128, 127, 1)))
+                row.append(pixel)
+            rows.append(row)
+        regions.append(rows)
+    return regions
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -393,6 +428,7 @@ def main():
     write_case(root, "timescale", timescale_regions(random.Random(1103)), 0x4000, 2103)
     write_case(root, "timescale_fast", timescale_regions(random.Random(1104)), 0xC000, 2104)
     write_case(root, "disocclusion", disocclusion_regions(random.Random(1105)), 0x8000, 2105)
+    write_case(root, "stress", stress_regions(random.Random(1106)), 0xFFFF, 2106)
 
     print("done in %.1f s, %d degenerate conditions not met" % (time.time() - start, failures))
     return 1 if failures else 0

@@ -1707,6 +1707,8 @@ module basenji_lme_tb;
     check_latency = 1'b1;
     use_case(0, "degenerate");
     run_case(0);
+    use_case(0, "stress");
+    run_case(0);
     use_case(0, "timescale");
     run_case(0);
     use_case(1, "timescale_fast");
