@@ -160,3 +160,40 @@ Every port of every level is driven by a BUFx4_ASAP7_75t_R and loaded with
 4 fF. You can check the sums against flat timing, which reads all four lane
 instances. Until that runs, the figures in this section are estimates from
 unplaced cells and an ideal clock.
+
+Scan chains
+-----------
+
+The flow swaps every flop for SDFHx1 after the floorplan and stitches the
+chains by location after global placement (flow/openroad/scan_stitch.tcl).
+SDFHx1 has an inverting output only, so a chain's ``scan_out`` is the
+inverse of the bit shifted in when the chain holds an odd number of flops.
+The flow writes the table below to build/LEVEL/scan_chains.rpt on every run.
+The figures here are from the placement runs of the trial netlist, and they
+change with the netlist.
+
+==============  ============  =======  ======  ===============
+Level           Top chains    Clock    Flops   Inverted
+==============  ============  =======  ======  ===============
+basenji_lme     0 to 8        clk      483-485 yes
+basenji_lme     9             reg_clk  71      yes
+lme_fitter      10 to 21      clk      430-432 no
+lme_lane m      22 + 8 m to   clk      260-263 yes, except the
+                29 + 8 m                       last chain of each lane
+==============  ============  =======  ======  ===============
+
+The six flops of the three reset synchronizers have an asynchronous reset and
+are left out of the chains. In shift mode ``test_mode`` takes both resets from
+the pins.
+
+Partition views
+---------------
+
+``make abstract LEVEL=lme_lane`` (and ``lme_fitter``) writes the placed
+partition's LEF and one Liberty view per corner (ss, tt, ff) under
+build/LEVEL/abstract/. Each corner is written in an OpenROAD session of its
+own from the partition's constraints, because with several corners loaded the
+fast view takes the slow clock-to-output and hides hold misses at the top.
+The top reads these views. Until the partitions are routed, the views come from
+placed databases with ideal clocks, so every top figure that rests on them is
+an estimate.

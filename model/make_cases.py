@@ -365,6 +365,23 @@ def stress_regions(rng, count=24):
     return regions
 
 
+def edge_regions(rng):
+    # Put the y corner of a sloped field exactly on the 8-pixel clamp limit
+    def clamp_pixel(x, y):
+        v = max(-128, min(127, 2 * (y - 8) + 2))
+        return Pixel(rng.getrandbits(32), 20000, 0, v)
+
+    # Give the split a midpoint exactly on bin 16, with half-pixel motion so
+    # that filtered depths fall between the two thresholds it could choose
+    def split_pixel(x, y):
+        near = 14 <= x <= 16 and 14 <= y <= 16
+        return Pixel(rng.getrandbits(32), 4196 if near else 61540, 0, 2)
+
+    clamp = [[clamp_pixel(x, y) for x in range(32)] for y in range(32)]
+    split = [[split_pixel(x, y) for x in range(32)] for y in range(32)]
+    return [clamp, split]
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -429,6 +446,7 @@ def main():
     write_case(root, "timescale_fast", timescale_regions(random.Random(1104)), 0xC000, 2104)
     write_case(root, "disocclusion", disocclusion_regions(random.Random(1105)), 0x8000, 2105)
     write_case(root, "stress", stress_regions(random.Random(1106)), 0xFFFF, 2106)
+    write_case(root, "edges", edge_regions(random.Random(1107)), 0x8000, 2107)
 
     print("done in %.1f s, %d degenerate conditions not met" % (time.time() - start, failures))
     return 1 if failures else 0

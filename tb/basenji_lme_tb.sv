@@ -1709,6 +1709,8 @@ module basenji_lme_tb;
     run_case(0);
     use_case(0, "stress");
     run_case(0);
+    use_case(0, "edges");
+    run_case(0);
     use_case(0, "timescale");
     run_case(0);
     use_case(1, "timescale_fast");
