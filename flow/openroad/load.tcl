@@ -67,5 +67,10 @@ proc read_constraints {sdc} {
   }
 
   source $::platform/setRC.tcl
+
+  # M8 and M9 have no resistance in the platform's tables, which stops any grid
+  # analysis, so give them the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 

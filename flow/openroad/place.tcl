@@ -57,6 +57,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]) - $blocked_area)}]
 
+# Note the slack with placement parasitics
+set slack_lines {}
+foreach corner $corners {
+  lappend slack_lines [format "Corner %s: worst slack %.1f ps, total negative slack %.1f ps (placement wires)" $corner \
+    [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e12}]]
+}
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/3_2_place.timing.rpt
+
 # Estimate congestion by global routing, with few rip-up rounds to bound the run time
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build/3_2_place.congestion.rpt
@@ -65,19 +74,21 @@ set route_usage unknown
 set route_overflow unknown
 regexp -line {^Total\s+\d+\s+\d+\s+(\S+)\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> route_usage route_overflow
 
-# Report
+# Report, with the slack again on the global routes
+estimate_parasitics -global_routing
 set report [open $build/3_2_place.rpt w]
 puts $report "Cells [format %d $cell_count] and taps, area [format %.1f [expr {$cell_area / $dbu / $dbu}]] um2"
 puts $report "Utilization [format %.1f $utilization]% of the free core"
+puts $report [join $slack_lines "\n"]
 foreach corner $corners {
-  puts $report [format "Corner %s: worst slack %.1f ps, total negative slack %.1f ps" $corner \
+  puts $report [format "Corner %s: worst slack %.1f ps, total negative slack %.1f ps (global routes)" $corner \
     [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e12}]]
 }
 puts $report "Global route usage $route_usage, overflow $route_overflow"
 puts $report "Runtime [expr {[clock seconds] - $start}] s"
 close $report
-report_checks -path_delay max -group_path_count 5 -digits 1 > $build/3_2_place.timing.rpt
+
 report_cell_usage -file $build/3_2_place.cells.rpt
 
 # Draw the placed level

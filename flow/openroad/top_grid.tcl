@@ -1,17 +1,12 @@
 # Top power grid
 
-# M8 and M9 have no resistance in the platform's tables, so give them the
-# extraction rules' values before any grid analysis
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-
 # Rails and M5 straps in the top's own rows, M6 and M7 straps over the whole
 # strip, and the M8 and M9 mesh that the bumps feed
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 19.2 -extend_to_boundary

@@ -14,16 +14,15 @@ set partition_width 0.0
 foreach name $order {
   set partition_width [expr {$partition_width + [[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
 }
-set channel [expr {($die_width - $top_west_region - $top_east_region - $partition_width) / 4}]
+set channel [expr {floor(($die_width - $top_west_region - $top_east_region - $partition_width) / 4 / 0.054) * 0.054}]
 if {$channel > $top_channel_limit} {
   utl::error FLW 33 "Channels of [format %.2f $channel] um exceed $top_channel_limit um."
 }
 
 # Place west to east: fitter, channel 0, lane 0, channel 1 and so on
-set x $top_west_region
+set x [on_site $top_west_region]
 foreach name $order {
   set width [expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
-  set x [on_site $x]
   place_block $name $x 0.0 R0
 
   # Keep top cells off the partition and the strip above it
