@@ -90,7 +90,7 @@ Plan review
        state.
      - medium
      - Every clock gate opens while its domain is in reset.
-     - The four-state reset simulation (scripts, issue of RTL freeze) and
+     - The four-state reset simulation (not written yet) and
        ``test=both_resets`` from a random start.
    * - 10
      - A clock trunk fed from the west put the east port registers 124 ps

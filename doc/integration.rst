@@ -30,18 +30,18 @@ The estimates use the kit's LVT Liberty through OpenSTA and the platform's M6
 resistance and capacitance (11.9 ohm/um and 0.176 fF/um). Late figures are at
 SS and early ones at FF.
 
-===========================  =======  =======
-Element                      SS (ps)  FF (ps)
-===========================  =======  =======
-DFFHQNx1 clock to output     55       28
-BUFx4 into 4 fF              41       20
-BUFx4 into 21 fF (114 um)    61
-BUFx4 into 40 fF             85
-AO22x1 merge gate            25
-DFFHQNx1 setup               16-23
-114 um of M6, Elmore         14
-Half the tap-to-tap skew     15       15
-===========================  =======  =======
+=========================  =======  =======
+Element                    SS (ps)  FF (ps)
+=========================  =======  =======
+DFFHQNx1 clock to output   55       28
+BUFx4 into 4 fF            41       20
+BUFx4 into 21 fF (114 um)  61
+BUFx4 into 40 fF           85
+AO22x1 merge gate          25
+DFFHQNx1 setup             16-23
+114 um of M6, Elmore       14
+Half the tap-to-tap skew   15       15
+=========================  =======  =======
 
 Each maximum is the sum of the elements on the worst route, times the 5% late
 derate, plus half the 30 ps tap-to-tap skew, rounded up. Each minimum is the
@@ -172,15 +172,15 @@ The flow writes the table below to build/LEVEL/scan_chains.rpt on every run.
 The figures here are from the placement runs of the trial netlist, and they
 change with the netlist.
 
-==============  ============  =======  ======  ===============
-Level           Top chains    Clock    Flops   Inverted
-==============  ============  =======  ======  ===============
-basenji_lme     0 to 8        clk      483-485 yes
-basenji_lme     9             reg_clk  71      yes
-lme_fitter      10 to 21      clk      430-432 no
-lme_lane m      22 + 8 m to   clk      260-263 yes, except the
-                29 + 8 m                       last chain of each lane
-==============  ============  =======  ======  ===============
+===========  ===========  =======  =======  =======================
+Level        Top chains   Clock    Flops    Inverted
+===========  ===========  =======  =======  =======================
+basenji_lme  0 to 8       clk      483-485  yes
+basenji_lme  9            reg_clk  71       yes
+lme_fitter   10 to 21     clk      430-432  no
+lme_lane m   22 + 8 m to  clk      260-263  yes, except the
+             29 + 8 m                       last chain of each lane
+===========  ===========  =======  =======  =======================
 
 The six flops of the three reset synchronizers have an asynchronous reset and
 are left out of the chains. In shift mode ``test_mode`` takes both resets from
@@ -197,3 +197,32 @@ fast view takes the slow clock-to-output and hides hold misses at the top.
 The top reads these views. Until the partitions are routed, the views come from
 placed databases with ideal clocks, so every top figure that rests on them is
 an estimate.
+
+Testbench
+---------
+
+The self-checking testbench (tb/basenji_lme_tb.sv) drives the top's ports
+from the reference model's cases in tests/cases and checks every output beat
+against them by tile tag. Its runs are those of the design description's
+bench list:
+
+================================  =================================================================
+Run                               What it exercises
+================================  =================================================================
+``test=workload``                 24 tiles back to back, throughput figure, power
+``test=stalls +seed=1``           long and short output stalls at every tile phase
+``test=mixed +seed=2``            gaps and stalls together
+``test=gaps +seed=3``             ``s_axis_tvalid`` gaps, long gaps in the apron rows
+``test=framing +seed=4``          missing, early and late tlast, start inside a region, stray beats
+``test=core_reset +seed=5``       core reset alone mid-traffic, access right after it
+``test=reg_reset +seed=6``        register-port reset in each cycle of a transfer
+``test=reset_handshake +seed=7``  core reset in each phase of a register handshake
+``test=both_resets +seed=8``      both resets from a random start state
+``test=registers +seed=9``        register map, collisions, ``CTRL.enable`` mid-stream
+``test=disocclusion``             moving near objects over a static background
+``test=cases``                    degenerate, stress, edge and time-scale cases
+================================  =================================================================
+
+``make bench`` builds the same runs with the RTL's assertions on (the
+5-cycle ingest and output bounds, the 240-cycle fitter bound, bank hazards),
+which the sign-off command's bench build leaves off.

@@ -9,34 +9,34 @@ the registers. This page specifies what you see at these ports.
 Top ports
 ---------
 
-==================  =====  ======  ========  ============================================
-Port                Dir    Width   Clock     Use
-==================  =====  ======  ========  ============================================
-clk                 in     1                 core clock, 1.0 GHz
-rst_n               in     1                 core reset, asynchronous assert, active low
-reg_clk             in     1                 register port clock, 100 MHz
-reg_rst_n           in     1                 register port reset, asynchronous, active low
-s_axis_tvalid       in     1       clk       ingest beat valid
-s_axis_tready       out    1       clk       ingest beat accepted when both are high
-s_axis_tdata        in     256     clk       four pixels
-s_axis_tlast        in     1       clk       last beat of a region
-s_axis_tuser        in     17      clk       bit 0 first beat of a region, 16:1 tile tag
-m_axis_tvalid       out    1       clk       output beat valid
-m_axis_tready       in     1       clk       compositor ready
-m_axis_tdata        out    128     clk       four RGBA8 pixels
-m_axis_tlast        out    1       clk       last beat of a tile
-m_axis_tuser        out    17      clk       bit 0 first beat of a tile, 16:1 tile tag
-reg_req             in     1       reg_clk   access request
-reg_we              in     1       reg_clk   1 for a write
-reg_addr            in     16      reg_clk   byte address
-reg_wdata           in     32      reg_clk   write data
-reg_ack             out    1       reg_clk   access done
-reg_rdata           out    32      reg_clk   read data, valid while reg_ack is high
-scan_en             in     1                 scan shift enable
-test_mode           in     1                 scan test mode
-scan_in             in     54                chain inputs
-scan_out            out    54                chain outputs
-==================  =====  ======  ========  ============================================
+=============  ===  =====  =======  =============================================
+Port           Dir  Width  Clock    Use
+=============  ===  =====  =======  =============================================
+clk            in   1               core clock, 1.0 GHz
+rst_n          in   1               core reset, asynchronous assert, active low
+reg_clk        in   1               register port clock, 100 MHz
+reg_rst_n      in   1               register port reset, asynchronous, active low
+s_axis_tvalid  in   1      clk      ingest beat valid
+s_axis_tready  out  1      clk      ingest beat accepted when both are high
+s_axis_tdata   in   256    clk      four pixels
+s_axis_tlast   in   1      clk      last beat of a region
+s_axis_tuser   in   17     clk      bit 0 first beat of a region, 16:1 tile tag
+m_axis_tvalid  out  1      clk      output beat valid
+m_axis_tready  in   1      clk      compositor ready
+m_axis_tdata   out  128    clk      four RGBA8 pixels
+m_axis_tlast   out  1      clk      last beat of a tile
+m_axis_tuser   out  17     clk      bit 0 first beat of a tile, 16:1 tile tag
+reg_req        in   1      reg_clk  access request
+reg_we         in   1      reg_clk  1 for a write
+reg_addr       in   16     reg_clk  byte address
+reg_wdata      in   32     reg_clk  write data
+reg_ack        out  1      reg_clk  access done
+reg_rdata      out  32     reg_clk  read data, valid while reg_ack is high
+scan_en        in   1               scan shift enable
+test_mode      in   1               scan test mode
+scan_in        in   54              chain inputs
+scan_out       out  54              chain outputs
+=============  ===  =====  =======  =============================================
 
 Every input is sampled by a register at the port and every output is driven
 by one. The handshake inputs ``s_axis_tvalid``, ``s_axis_tuser[0]`` and
@@ -51,17 +51,17 @@ Pixel format
 A pixel is 64 bits. A beat carries four horizontally adjacent pixels, the
 leftmost in bits 63:0.
 
-=======  ===========================================
-Bits     Field
-=======  ===========================================
-7:0      red
-15:8     green
-23:16    blue
-31:24    alpha
-47:32    depth, unsigned, smaller is nearer
-55:48    motion x, signed quarter pixels per frame
-63:56    motion y, signed quarter pixels per frame
-=======  ===========================================
+=====  =========================================
+Bits   Field
+=====  =========================================
+7:0    red
+15:8   green
+23:16  blue
+31:24  alpha
+47:32  depth, unsigned, smaller is nearer
+55:48  motion x, signed quarter pixels per frame
+63:56  motion y, signed quarter pixels per frame
+=====  =========================================
 
 Ingest
 ------
@@ -82,14 +82,14 @@ region the beats are taken by count, whatever their flags, and the region
 always completes, so every admitted region leaves as one tile of 64 beats.
 The following set sticky ``STATUS`` bits:
 
-==============  ==========================================================
+==============  ========================================================
 STATUS bit      Set when
-==============  ==========================================================
+==============  ========================================================
 0 start_error   a beat inside a region (beats 1 to 255) has tuser[0] set
 1 last_missing  beat 255 of a region has tlast clear
 2 last_early    a beat other than 255 of a region has tlast set
 3 drop          a beat outside a region has no start flag and is dropped
-==============  ==========================================================
+==============  ========================================================
 
 A start beat inside a region is taken as that region's data, so the next
 region starts at the next start beat after the region completes.
@@ -131,29 +131,29 @@ and ignored. Bits outside the listed fields read zero and ignore writes.
 ``TILES_IN``, ``TILES_OUT`` and the ``STATUS`` bits step within 8 cycles of the
 port transfer that they count.
 
-=======  ===========  ======  ==========  =================================================
-Address  Name         Access  Reset       Fields
-=======  ===========  ======  ==========  =================================================
-0x0000   ID           RO      0x4C4D4501  block identifier and version 1
-0x0004   CTRL         RW      0x00000001  bit 0 enable
-0x0008   TIME_SCALE   RW      0x00008000  15:0 scale, display time in 1/32768 frame
-0x000C   STATUS       RW1C    0x00000000  3:0 framing errors, see Ingest
-0x0010   TILES_IN     RO      0x00000000  regions admitted, wraps at 2^32
-0x0014   TILES_OUT    RO      0x00000000  tiles whose beat 63 was accepted
-0x0018   FIT_LAST     RO      0x00000000  the last solved tile, see below
-=======  ===========  ======  ==========  =================================================
+=======  ==========  ======  ==========  =========================================
+Address  Name        Access  Reset       Fields
+=======  ==========  ======  ==========  =========================================
+0x0000   ID          RO      0x4C4D4501  block identifier and version 1
+0x0004   CTRL        RW      0x00000001  bit 0 enable
+0x0008   TIME_SCALE  RW      0x00008000  15:0 scale, display time in 1/32768 frame
+0x000C   STATUS      RW1C    0x00000000  3:0 framing errors, see Ingest
+0x0010   TILES_IN    RO      0x00000000  regions admitted, wraps at 2^32
+0x0014   TILES_OUT   RO      0x00000000  tiles whose beat 63 was accepted
+0x0018   FIT_LAST    RO      0x00000000  the last solved tile, see below
+=======  ==========  ======  ==========  =========================================
 
-=======  =====================================================
+=============  ================================================================
 FIT_LAST bits  Field
-=======  =====================================================
-5:0      threshold t
-8        near layer fallback (n < 3, empty included, or zero determinant)
-9        far layer fallback
-10       near layer clamp
-11       far layer clamp
-12       near layer empty
-13       far layer empty
-=======  =====================================================
+=============  ================================================================
+5:0            threshold t
+8              near layer fallback (n < 3, empty included, or zero determinant)
+9              far layer fallback
+10             near layer clamp
+11             far layer clamp
+12             near layer empty
+13             far layer empty
+=============  ================================================================
 
 The split always keeps the lowest used bin in the near layer, so bit 12 is
 never set. The far layer is empty only when every interior depth falls in one
@@ -178,15 +178,15 @@ once ``reg_ack`` is low. An access takes about 7 ``reg_clk`` cycles.
 
 When requests meet on one register the outcome is:
 
-==================================================  ===========================================
+==================================================  ======================================
 Case                                                Outcome
-==================================================  ===========================================
+==================================================  ======================================
 STATUS write of one and a new error in one cycle    the bit stays set
 TILES_IN or TILES_OUT read while the counter steps  the value before or after, never a mix
 Write of CTRL.enable during a region                applies from the next region boundary
 Write of TIME_SCALE during a solve                  applies to the next tile
 Read of FIT_LAST while a solve ends                 the old or the new value, never a mix
-==================================================  ===========================================
+==================================================  ======================================
 
 Read data are captured in one ``clk`` cycle and held until the next access,
 so a core reset during an access does not change them.
@@ -197,12 +197,12 @@ Resets
 Both resets are asserted asynchronously and released synchronously inside
 the block. They may be asserted in any order and at any time.
 
-=========  ======================  =================================================
-Reset      Minimum low time        Effect of this reset alone
-=========  ======================  =================================================
-rst_n      16 cycles of clk        discards every region and tile in flight
-reg_rst_n  4 cycles of reg_clk     abandons a register access, keeps the registers
-=========  ======================  =================================================
+=========  ===================  ===============================================
+Reset      Minimum low time     Effect of this reset alone
+=========  ===================  ===============================================
+rst_n      16 cycles of clk     discards every region and tile in flight
+reg_rst_n  4 cycles of reg_clk  abandons a register access, keeps the registers
+=========  ===================  ===============================================
 
 Core reset alone. All regions and tiles in flight are discarded and the
 registers, counters and status return to their reset values. An output tile
@@ -241,38 +241,38 @@ and 12 in the fitter.
 
 Lane (``lme_lane``):
 
-==========  ====  =====  ======================================================
-Port        Dir   Width  Use
-==========  ====  =====  ======================================================
-ing_valid   in    1      ingest beat for this lane
-ing_start   in    1      beat 0 of the region
-ing_data    in    256    beat data
-ing_free    out   1      the lane can take a new region
-par_valid   in    1      parameter word for this lane
-par_index   in    2      word number, 0 to 3
-par_data    in    64     parameter word
-out_grant   in    1      one-cycle pulse: send the next tile when it is ready
-out_ready   in    1      output may advance; low stops new bank reads
-out_valid   out   1      output beat
-out_last    out   1      beat 63 of the tile
-out_data    out   128    four pixels
-==========  ====  =====  ======================================================
+=========  ===  =====  ====================================================
+Port       Dir  Width  Use
+=========  ===  =====  ====================================================
+ing_valid  in   1      ingest beat for this lane
+ing_start  in   1      beat 0 of the region
+ing_data   in   256    beat data
+ing_free   out  1      the lane can take a new region
+par_valid  in   1      parameter word for this lane
+par_index  in   2      word number, 0 to 3
+par_data   in   64     parameter word
+out_grant  in   1      one-cycle pulse: send the next tile when it is ready
+out_ready  in   1      output may advance; low stops new bank reads
+out_valid  out  1      output beat
+out_last   out  1      beat 63 of the tile
+out_data   out  128    four pixels
+=========  ===  =====  ====================================================
 
 Fitter (``lme_fitter``):
 
-===============  ====  =====  ==================================================
-Port             Dir   Width  Use
-===============  ====  =====  ==================================================
-fit_valid        in    1      interior beat (rows 8 to 23, beats 2 to 5 of a row)
-fit_start        in    1      first interior beat of a region
-fit_data         in    128    four pixels as {motion, depth}, leftmost in 31:0
-fit_free         out   1      the fitter can take a new region
-cfg_time_scale   in    16     TIME_SCALE.scale
-sts_fit_last     out   16     FIT_LAST bits 15:0
-par_valid        out   1      parameter word
-par_index        out   2      word number, 0 to 3
-par_data         out   64     parameter word
-===============  ====  =====  ==================================================
+==============  ===  =====  ===================================================
+Port            Dir  Width  Use
+==============  ===  =====  ===================================================
+fit_valid       in   1      interior beat (rows 8 to 23, beats 2 to 5 of a row)
+fit_start       in   1      first interior beat of a region
+fit_data        in   128    four pixels as {motion, depth}, leftmost in 31:0
+fit_free        out  1      the fitter can take a new region
+cfg_time_scale  in   16     TIME_SCALE.scale
+sts_fit_last    out  16     FIT_LAST bits 15:0
+par_valid       out  1      parameter word
+par_index       out  2      word number, 0 to 3
+par_data        out  64     parameter word
+==============  ===  =====  ===================================================
 
 Parameter words. The fitter sends four words per tile, in tile order. Word 0
 holds the near layer's x parameters, word 1 its y parameters, and words 2 and

@@ -11,19 +11,19 @@ while the block accepts one tile every 256 cycles. At 1.0 GHz that is
 1.0 Gpixel/s, enough for two 2,160 x 2,160 eyes at 90 Hz.
 
 What is seen at the ports and registers is specified in the interface
-specification (doc/interface.rst). This page gives the arithmetic, the
+specification. This page gives the arithmetic, the
 schedule, the memories, the clocks and the floorplan.
 
 Levels
 ------
 
-=================  ============  ===============  ==============
-Level              Module        Instances        Cell estimate
-=================  ============  ===============  ==============
-Top                basenji_lme   1                12,000
-Lane partition     lme_lane      u_lane0..3       21,000
-Fitter partition   lme_fitter    u_fitter         22,000
-=================  ============  ===============  ==============
+================  ===========  ==========  =============
+Level             Module       Instances   Cell estimate
+================  ===========  ==========  =============
+Top               basenji_lme  1           12,000
+Lane partition    lme_lane     u_lane0..3  21,000
+Fitter partition  lme_fitter   u_fitter    22,000
+================  ===========  ==========  =============
 
 The partitions run on ``clk`` only. The top also has ``reg_clk`` for the
 register port.
@@ -79,16 +79,16 @@ pixels of that layer: n (count), SX, SY, SXX, SXY, SYY, Su, Sv, SXu, SYu, SXv
 and SYv, where for example SXu is the sum of X * u. The sums are exact. Their
 ranges are in the table.
 
-==========  ==================  =======
-Sum         Range               Bits
-==========  ==================  =======
-n           0 to 256            9
-SX, SY      -3840 to 3840       13 (signed)
-SXX, SYY    0 to 57,600         16
-SXY         -57,600 to 57,600   17 (signed)
-Su, Sv      -32,768 to 32,512   16 (signed)
-SXu ...     -491,520 to 491,520 20 (signed)
-==========  ==================  =======
+========  ===================  ===========
+Sum       Range                Bits
+========  ===================  ===========
+n         0 to 256             9
+SX, SY    -3840 to 3840        13 (signed)
+SXX, SYY  0 to 57,600          16
+SXY       -57,600 to 57,600    17 (signed)
+Su, Sv    -32,768 to 32,512    16 (signed)
+SXu ...   -491,520 to 491,520  20 (signed)
+========  ===================  ===========
 
 Solve
 ~~~~~
@@ -204,19 +204,19 @@ Schedule
 Cycles count from the first beat of tile T at the west port with no stalls.
 The table gives the budget of each step at the default moment width of 2.
 
-===========================================  ==================
-Step                                         Cycles
-===========================================  ==================
-Region written into lane T mod 4             0 to 255
-Interior copied to the fitter                0 to 127
-Histogram complete                           by 132
-Split, four iterations                       by 165
-Moment pass, 256 pixels                      reads from 166, 128 at width 2, 256 at width 1
-Solve of both layers                         at most 64 cycles after the last sum
-Parameters at the lane                       at most 240 cycles after beat 255
-Warp and composite, 512 samples              512 cycles plus output stalls
-Lane free for tile T + 4                     before cycle 1024
-===========================================  ==================
+================================  ==============================================
+Step                              Cycles
+================================  ==============================================
+Region written into lane T mod 4  0 to 255
+Interior copied to the fitter     0 to 127
+Histogram complete                by 132
+Split, four iterations            by 165
+Moment pass, 256 pixels           reads from 166, 128 at width 2, 256 at width 1
+Solve of both layers              at most 64 cycles after the last sum
+Parameters at the lane            at most 240 cycles after beat 255
+Warp and composite, 512 samples   512 cycles plus output stalls
+Lane free for tile T + 4          before cycle 1024
+================================  ==============================================
 
 A lane starts its warp only when it has its parameters and beat 255 of its
 region. When the apron rows arrive slowly the parameters can reach the lane
@@ -252,13 +252,13 @@ Lane (``lme_lane``): ``lme_lane_write``, ``lme_lane_warp``,
 Memories
 --------
 
-=================  ==================  ======  =====  ====================================
-Wrapper            Macro               Words   Bits   Use
-=================  ==================  ======  =====  ====================================
-lme_sram_256x64    fakeram_256x64      256     64     lane source bank, 16 per block
-lme_rf_128x64      fakeregfile_128x64  128     64     lane output bank (1R1W), 16 per block
-lme_sram_128x64    fakeram7_128x64     128     64     fitter bank, 2 per block
-=================  ==================  ======  =====  ====================================
+===============  ==================  =====  ====  =====================================
+Wrapper          Macro               Words  Bits  Use
+===============  ==================  =====  ====  =====================================
+lme_sram_256x64  fakeram_256x64      256    64    lane source bank, 16 per block
+lme_rf_128x64    fakeregfile_128x64  128    64    lane output bank (1R1W), 16 per block
+lme_sram_128x64  fakeram7_128x64     128    64    fitter bank, 2 per block
+===============  ==================  =====  ====  =====================================
 
 Source banks. Region pixel (x, y) is in bank (x + 2y) mod 4 at word
 8y + x/4. The four pixels of a beat go to the four banks at one word, and
@@ -299,15 +299,15 @@ The die is a 5:1 strip between the camera pipeline (north) and the
 eye-tracking DSP (south), sized from 54% utilization in the partitions and
 never grown. From west to east:
 
-==================  ==========  =============================================
-Region              Width (um)  Contents
-==================  ==========  =============================================
-West region         20          port registers, ingest, register port, resets
-Fitter              61          two SRAMs in one row, pins facing out
-Channel 0           at most 12  ingest and parameter stages
-Lane 0 to lane 3    96 each     channels 1 to 3 between them
-East region         20          last merge stage, output, port registers
-==================  ==========  =============================================
+================  ==========  =============================================
+Region            Width (um)  Contents
+================  ==========  =============================================
+West region       20          port registers, ingest, register port, resets
+Fitter            61          two SRAMs in one row, pins facing out
+Channel 0         at most 12  ingest and parameter stages
+Lane 0 to lane 3  96 each     channels 1 to 3 between them
+East region       20          last merge stage, output, port registers
+================  ==========  =============================================
 
 The ingest bus, output chain and parameter bus run east and west on M6 over
 the partitions. Counting clock edges from the one that loads the west port

@@ -1,0 +1,124 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, in the order they
+were made. Timing at placement uses ideal clocks, the SDC's 5% derates and
+30 ps setup uncertainty, and the SRAMs' typical-only views, so it is an
+estimate. The figure in brackets is the same database timed on its global
+routes. Hold is not repaired or judged before the clock tree, and no run has
+reached detailed routing, so no run has a DRC count. The layout pictures of
+the ``place-*-2`` runs are in doc/images.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 14 12 8 8 10 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - Hold
+     - Overflow
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - all three
+     - synthesis
+     -
+     -
+     -
+     -
+     - lane 5,365, top 1,780
+     - sizing
+   * - place-lane-1
+     - lme_lane
+     - detailed placement
+     - +170.7
+     - 0
+     - not run
+     - 0
+     - 1,696
+     -
+   * - place-fitter-1
+     - lme_fitter
+     - detailed placement
+     - +29.6
+     - 0
+     - not run
+     - 0
+     - 6,430
+     - fitter_outline
+   * - place-top-1
+     - basenji_lme
+     - detailed placement
+     - -213.1
+     - -584.2
+     - not run
+     - 25,095
+     - 2,428
+     - top_placement
+   * - function-1
+     - basenji_lme
+     - sign-off function checks
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - ci-1
+     - all three
+     - CI, 7 passed, 2 failed
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - function-3
+     - basenji_lme
+     - sign-off function checks
+     -
+     -
+     -
+     -
+     -
+     - mutants
+   * - place-lane-2
+     - lme_lane
+     - placement, global route
+     - +107.9 (+80.0 routed)
+     - 0
+     - not run
+     - 0
+     - 1,756
+     -
+   * - place-fitter-2
+     - lme_fitter
+     - placement, global route
+     - +32.2 (-14.5 routed)
+     - 0 (-21.2 routed)
+     - not run
+     - 0
+     - 6,128
+     - fitter_outline
+   * - place-top-2
+     - basenji_lme
+     - placement, global route
+     - +5.6 (-5.7 routed)
+     - 0 (-5.7 routed)
+     - not run
+     - 15,352
+     - 2,429
+     - top_placement
+
+Records
+-------
+
+.. toctree::
+
+   sizing
+   fitter_outline
+   top_placement
+   mutants
