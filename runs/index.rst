@@ -6,8 +6,10 @@ were made. Timing at placement uses ideal clocks, the SDC's 5% derates and
 30 ps setup uncertainty, and the SRAMs' typical-only views, so it is an
 estimate. The figure in brackets is the same database timed on its global
 routes. Hold is not repaired or judged before the clock tree, and no run has
-reached detailed routing, so no run has a DRC count. The layout pictures of
-the ``place-*-2`` runs are in doc/images.
+reached detailed routing, so no run has a DRC count. The layout pictures in doc/images are
+from place-lane-2, place-fitter-2 and place-top-3. place-lane-2 and
+place-fitter-2 were repeated with the committed flow and gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +113,15 @@ the ``place-*-2`` runs are in doc/images.
      - not run
      - 15,352
      - 2,429
+     - top_placement
+   * - place-top-3
+     - basenji_lme
+     - placement, global route
+     - -41.3 (-227.1 routed)
+     - -219.4 (-11,128.7 routed)
+     - not run
+     - 10,914
+     - 2,411
      - top_placement
 
 Records

@@ -23,15 +23,23 @@ cause: the parameter stages now carry zeros in those bits, so synthesis keeps
 no flops there. A run of the committed flow on that netlist had not finished
 when this record was written.
 
-======================  ===========  ===========
-Figure                  place-top-1  place-top-2
-======================  ===========  ===========
-Worst slack SS          -213.1 ps    +5.6 ps
-Total slack SS          -584.2 ps    0 ps
-Worst slack SS, routed  not run      -5.7 ps
-Worst slack FF          -86.6 ps     +171.0 ps
-Global route overflow   25,095       15,352
-======================  ===========  ===========
+======================  ===========  ===========  ===========
+Figure                  place-top-1  place-top-2  place-top-3
+======================  ===========  ===========  ===========
+Worst slack SS          -213.1 ps    +5.6 ps      -41.3 ps
+Total slack SS          -584.2 ps    0 ps         -219.4 ps
+Worst slack SS, routed  not run      -5.7 ps      -227.1 ps
+Total slack SS, routed  not run      -5.7 ps      -11,128.7 ps
+Worst slack FF, routed  not run      +200.1 ps    -11.2 ps
+Global route overflow   25,095       15,352       10,914
+======================  ===========  ===========  ===========
+
+place-top-2 and place-top-3 differ in their netlists (the spare parameter bits)
+and in the scratch stop, and the placer lands the unfenced stage registers
+differently. The spread between them, and between placement and global-route
+timing in place-top-3, shows that the top's timing follows its congestion:
+routes detour around the overflow on M6. The worst global-route paths of
+place-top-3 were not read before this record was written.
 
 Still open. The overflow sits over lanes 1 and 2, almost all on M6, which is
 the only horizontal layer over the partitions (M7 runs vertically). The stage
