@@ -38,8 +38,22 @@ place-top-2 and place-top-3 differ in their netlists (the spare parameter bits)
 and in the scratch stop, and the placer lands the unfenced stage registers
 differently. The spread between them, and between placement and global-route
 timing in place-top-3, shows that the top's timing follows its congestion:
-routes detour around the overflow on M6. The worst global-route paths of
-place-top-3 were not read before this record was written.
+routes detour around the overflow on M6.
+
+The worst global-route paths of place-top-3 all start at ``m_axis_tready``,
+which enters 400 ps into the cycle and drives the output FIFO's and tag
+queue's pointer logic in the same cycle::
+
+   Startpoint: m_axis_tready (input port clocked by clk)
+   Endpoint: u_output.tag_read_pointer[3]_reg
+    188.8  801.6 v _12426_/Y (NOR2x1_ASAP7_75t_L)
+    222.6 1110.7 v _12428_/Y (OR4x1_ASAP7_75t_L)
+          -227.1   slack (VIOLATED)
+
+The two gates with about 200 ps each drive long detoured wires in the crowded
+east region. The next fix is in the RTL: let ``m_axis_tready`` load only the
+port register and a skid register, and update the FIFO and tag pointers from
+the registered ready.
 
 Still open. The overflow sits over lanes 1 and 2, almost all on M6, which is
 the only horizontal layer over the partitions (M7 runs vertically). The stage
