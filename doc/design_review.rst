@@ -157,3 +157,17 @@ Second review
        starts only when it is clear and the core is out of reset.
      - ``test=reset_handshake`` (core reset in each phase of a read and a
        write handshake).
+   * - 16
+     - With ``m_axis_tready`` arriving 400 ps into the cycle, the port's ready
+       drove the FIFO and tag queue pointers through five gate levels in the
+       same cycle, and the top missed setup at SS by 227 ps on global routes
+       (place-top-3).
+     - high
+     - A skid register behind the east port register. Beats enter the output
+       stage only while the skid register is empty, so the ready loads only
+       the port and skid registers. The FIFO keeps 16 entries and the lanes'
+       stall limit of 6, since the skid register holds beats that have
+       already left the FIFO, and at most 14 entries fill.
+     - ``make bench`` with the assertions on (12 runs, output stalls in every
+       phase, skid and FIFO overflow assertions, the 5-cycle bounds), and
+       the top's timing at SS.

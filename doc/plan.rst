@@ -235,8 +235,11 @@ Top (``basenji_lme``):
   admitted region is never stalled by the block.
 - ``lme_ingest_stage``, ``lme_param_stage``, ``lme_merge_stage``: bus stages in
   the channels.
-- ``lme_output``: AXI4-Stream master at the east edge with a 16-entry FIFO
-  and the tag queue.
+- ``lme_output``: AXI4-Stream master at the east edge with a 16-entry FIFO,
+  the tag queue and a skid register behind the port register. A beat enters
+  the port register or the skid register only while the skid register is
+  empty, so ``m_axis_tready`` loads those two registers alone and never
+  reaches the FIFO or tag pointers in the same cycle.
 - ``lme_reg_port`` (``reg_clk``) and ``lme_regfile`` (``clk``): the register
   port and its crossing.
 - Wrappers: ``lme_sync``, ``lme_reset_sync``, ``lme_clock_gate``.
@@ -316,8 +319,8 @@ lane 3's port register loads at edge 3, its write register at edge 4 and its
 banks are written at edge 5. From the edge at which lane 0's output bank takes
 the read address, its port register loads at edge 1, channel 1 at edge 2,
 channel 3 at edge 3 and the east port register at edge 4. Under an output
-stall the bound ends at the FIFO behind the east port register, where the beat
-waits.
+stall the bound ends at the skid register or the FIFO behind the east port
+register, where the beat waits.
 
 Each lane is about 96 by 104 um, with its eight macros in a north and a south
 row and the datapath in a 20 um band between them. The partitions route on
