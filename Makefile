@@ -32,7 +32,12 @@ $(SYNTH_LIB)/.unpacked:
 	touch $@
 
 # Yosys runs on one thread. TMPDIR is short because ABC can hang on a long one.
-$(BUILD_ROOT)/%/1_synth.v: $(SYNTH_LIB)/.unpacked flow/yosys/synth.tcl $(RTL) design.json $(wildcard designs/*.json)
+# Each level depends on its own RTL only
+level_rtl = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(call design_of,$(1))'))['files']))")
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call level_rtl,$(level))))
+
+.SECONDEXPANSION:
+$(BUILD_ROOT)/%/1_synth.v: $(SYNTH_LIB)/.unpacked flow/yosys/synth.tcl $$(RTL_$$*) $$(call design_of,$$*)
 	mkdir -p $(@D)
 	@echo "synth: $* in $(@D)"
 	TMPDIR=/tmp LEVEL=$* SYNTH_DESIGN=$(call design_of,$*) SYNTH_OUT=$(@D) SYNTH_LIB=$(SYNTH_LIB) \
@@ -53,6 +58,8 @@ synth-%: $(BUILD_ROOT)/%/1_synth.v ;
 synth-all: $(foreach level,$(LEVELS),synth-$(level))
 
 include flow/pnr.mk
+include flow/sim_checks.mk
+include flow/timing_checks.mk
 
 # Sign-off configuration
 lock:
@@ -107,6 +114,32 @@ model:
 	  echo "model: $$case"; $(PYTHON_EXE) model/lme_model.py $$case || exit 1; \
 	done
 
+# Hand-off views of every level: GDS, abstract, timing views, netlist, SPEF, SDC
+HANDOFF := $(BUILD_ROOT)/handoff
+handoff-%:
+	$(MAKE) LEVEL=$* gds abstract
+	mkdir -p $(HANDOFF)/$*
+	cp $(BUILD_ROOT)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD_ROOT)/$*/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD_ROOT)/$*/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp $(BUILD_ROOT)/$*/abstract/$*.lef $(BUILD_ROOT)/$*/abstract/$*_*.lib $(HANDOFF)/$*/
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
+	@echo "handoff: $* in $(HANDOFF)/$*"
+
+handoff: $(foreach level,lme_lane lme_fitter basenji_lme,handoff-$(level))
+
+# Sign-off of every level, partitions first, then the project's own checks
+signoff-%: handoff-%
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@status=0; \
+	for target in signoff-lme_lane signoff-lme_fitter signoff-basenji_lme own-checks; do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	test $$status -eq 0
+
 # Continuous integration
 # Every step runs even after a failure, so that the summary counts them all.
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) synth-all ci-global-place ci-floorplan \
@@ -131,4 +164,5 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD_ROOT)/ci/summary.txt; \
 	test $$failed -eq 0
 
-.PHONY: synth synth-all synth-sizing lock validate bench model ci ci-global-place ci-floorplan
+.PHONY: synth synth-all synth-sizing lock validate bench model ci ci-global-place ci-floorplan handoff signoff FORCE
+FORCE:

@@ -62,7 +62,9 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=gaps +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

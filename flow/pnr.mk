@@ -5,7 +5,7 @@ BUILD_ROOT ?= build
 BUILD ?= $(BUILD_ROOT)/$(LEVEL)
 NETLIST ?= $(BUILD)/1_synth.v
 SDC ?= constraints/$(LEVEL).func.sdc
-OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
+OPENROAD ?= openroad -exit -no_init -no_splash
 PNR_DIR := flow/openroad
 PARTITIONS := lme_lane lme_fitter
 
@@ -20,10 +20,14 @@ PNR_COMMON := $(PNR_DIR)/load.tcl $(PNR_DIR)/sizes.tcl $(PNR_DIR)/$(LEVEL)/setti
 # The top reads the partitions' abstracts
 ifeq ($(LEVEL),basenji_lme)
 PNR_ABSTRACTS := $(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/abstract/$(partition).lef)
-$(BUILD_ROOT)/lme_lane/abstract/lme_lane.lef:
+$(BUILD_ROOT)/lme_lane/abstract/lme_lane.lef: FORCE
 	$(call level_make,lme_lane) abstract
-$(BUILD_ROOT)/lme_fitter/abstract/lme_fitter.lef:
+$(BUILD_ROOT)/lme_fitter/abstract/lme_fitter.lef: FORCE
 	$(call level_make,lme_fitter) abstract
+$(BUILD_ROOT)/lme_lane/6_final.gds: FORCE
+	$(call level_make,lme_lane) gds
+$(BUILD_ROOT)/lme_fitter/6_final.gds: FORCE
+	$(call level_make,lme_fitter) gds
 endif
 
 $(BUILD)/2_1_floorplan.odb: $(NETLIST) $(SDC) $(PNR_ABSTRACTS) $(PNR_COMMON) \
@@ -36,24 +40,62 @@ $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb $(PNR_DIR)/scan.tcl
 $(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb $(PNR_DIR)/pdn.tcl $(PNR_DIR)/partition_grid.tcl $(PNR_DIR)/top_grid.tcl
 	$(PNR_RUN) -log $(BUILD)/2_3_pdn.log $(PNR_DIR)/pdn.tcl
 
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_pdn.odb $(PNR_DIR)/global_place.tcl $(PNR_DIR)/scan_stitch.tcl
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_pdn.odb $(PNR_DIR)/global_place.tcl $(PNR_DIR)/scan_stitch.tcl \
+    $(wildcard $(PNR_DIR)/$(LEVEL)/stages.tcl)
 	$(PNR_RUN) -log $(BUILD)/3_1_global_place.log $(PNR_DIR)/global_place.tcl
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_1_global_place.odb $(PNR_DIR)/place.tcl $(PNR_DIR)/picture.py
 	$(PNR_RUN) -log $(BUILD)/3_2_place.log $(PNR_DIR)/place.tcl
 
+# The top builds its own trunk and balanced tree
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_2_place.odb $(PNR_DIR)/cts.tcl $(wildcard $(PNR_DIR)/$(LEVEL)/clock_tree.tcl)
+	$(PNR_RUN) -log $(BUILD)/4_1_cts.log $(PNR_DIR)/cts.tcl
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(PNR_DIR)/global_route.tcl
+	$(PNR_RUN) -log $(BUILD)/5_1_grt.log $(PNR_DIR)/global_route.tcl
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(PNR_DIR)/detail_route.tcl
+	$(PNR_RUN) -log $(BUILD)/5_2_route.log $(PNR_DIR)/detail_route.tcl
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(PNR_DIR)/final.tcl $(PNR_DIR)/picture.py
+	$(PNR_RUN) -log $(BUILD)/6_final.log $(PNR_DIR)/final.tcl
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PNR_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_128x64,$(KIT_LEF)/$(macro).lef) $(PNR_ABSTRACTS)
+
+# Stream out the layout with the cells' and partitions' GDS. The macros have
+# no layout in the kit, so their cells stay empty.
+GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_PARTITIONS := $(if $(filter basenji_lme,$(LEVEL)),$(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/6_final.gds))
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(GDS_PARTITIONS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PNR_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS) $(GDS_PARTITIONS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_final.gds.log 2>&1 \
+	  || (tail -n 20 $(BUILD)/6_final.gds.log; rm -f $@; false)
+	grep -E 'ERROR|WARNING' $(BUILD)/6_final.gds.log || true
+
 # Write each corner's timing view in a session of its own
 ABSTRACT_CORNERS := tt ff ss
-$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/3_2_place.odb $(PNR_DIR)/abstract.tcl
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/6_final.odb $(PNR_DIR)/abstract.tcl
 	mkdir -p $(BUILD)/abstract
 	$(foreach corner,$(ABSTRACT_CORNERS),$(PNR_ENV) CORNERS=$(corner) $(OPENROAD) -log $(BUILD)/abstract/$(corner).log $(PNR_DIR)/abstract.tcl &&) true
 
-.PHONY: floorplan scan pdn global_place place abstract check-floorplan ci-place
+.PHONY: floorplan scan pdn global_place place cts global_route route final gds abstract check-floorplan ci-place
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan: $(BUILD)/2_2_scan.odb
 pdn: $(BUILD)/2_3_pdn.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_2_place.odb
+cts: $(BUILD)/4_1_cts.odb
+global_route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
 # Hold the placed level to the floorplan and scan targets

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/3_2_place.odb
+read_db $build/6_final.odb
 
 # A driving cell on the clock port would be counted into every arc of the
 # model, so the views are written from a copy of the SDC without it
@@ -19,8 +19,10 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $trimmed_sdc
+set ::clock_tree_built 1
 read_constraints $abstract_dir/$level.nodrive.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
 
 # The top adds its own source latency
 set_clock_latency -source 0 [all_clocks]

@@ -1,7 +1,5 @@
 # Design load
 
-set_thread_count 4
-
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -10,6 +8,7 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
 
 source [expr {[info exists ::env(SIZES)] ? $::env(SIZES) : "$flow_dir/sizes.tcl"}]
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$level/settings.tcl"}]
+set_thread_count $threads
 
 # Read technology, cells and macros
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
@@ -74,3 +73,21 @@ proc read_constraints {sdc} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 
+
+# Free the scan enable and test mode, which the constraints hold constant, so
+# that repair buffers them and the shift paths get hold repair. The stages that
+# check the constraints keep them held.
+proc free_test_pins {} {
+  foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+# Leave part of each routing layer's capacity to detailed routing. The top's
+# M6 and M7 carry long straight buses over the partitions and keep more.
+proc set_route_adjustments {adjustment} {
+  set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $adjustment
+  if {[info exists ::upper_route_adjustment]} {
+    set_global_routing_layer_adjustment M6-M7 $::upper_route_adjustment
+  }
+}

@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_db $build/3_1_global_place.odb
 read_constraints $::env(SDC)
+free_test_pins
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_route_adjustments 0.25
 set block [ord::get_db_block]
 set start [clock seconds]
 

@@ -69,6 +69,13 @@ yosys cd ..
 # equal, but each drives its own region of the floorplan.
 setattr -set keep 1 w:*_reset_sync.* w:*_reset_pipe.* %u %ci1 t:\$*dff %i
 
+# Keep the unregistered merge stage's output, so that its OR stays in channel 2.
+# Merged with the next stage, the OR would read lane 2's output bus from
+# channel 2 and send it back across lane 2.
+if {$level eq "basenji_lme"} {
+  setattr -set keep 1 w:merge2_data w:merge2_valid w:merge2_last
+}
+
 # Elaborate and optimize
 # Adders stay as yosys gates with a Kogge-Stone carry, so that ABC maps them for delay.
 # The kit's FAx1 and HAxp5 made 8x8 multipliers too slow for the period.

@@ -1,5 +1,8 @@
 # Top level settings
 
+# Threads, fixed so that runs repeat exactly
+set threads 8
+
 set level_macros {}
 set level_partitions {lme_fitter lme_lane}
 
@@ -15,6 +18,10 @@ set macro_halo {0.54 2.43}
 # Power grid
 set grid_script top_grid.tcl
 
+# The rough placement that orders the scan chains stops after its initial
+# pass, because the spreading pass diverges around the held stage cells (GPL-0305)
+set rough_place_args {-skip_nesterov_place}
+
 # Placement, and the farthest a cell may move in legalization in um. Repair
 # buffers on the long buses land over the partitions, up to half the widest
 # partition from the nearest channel.
@@ -24,3 +31,41 @@ set legalize_reach {70 27}
 # Scan chains by clock, at most chain_limit flops each
 set scan_chains {clk {0 1 2 3 4 5 6 7 8} reg_clk {9}}
 set chain_limit 500
+
+# Clock tree buffers, and leaf clusters in flops and um
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+
+# Hold repair margin in ps, which covers the few ps that flat timing reads
+# worse inside a partition than the partition alone
+set hold_margin 10
+
+# Global route capacity held back for detailed routing, less on M6 and M7
+set route_adjustment 0.25
+set upper_route_adjustment 0.10
+
+# Channel of each bus stage, 0 to 3 from west to east
+set stage_channels {
+  u_ingest_stage0 0  u_param_stage0 0
+  u_ingest_stage1 1  u_merge_stage1 1  u_param_stage1 1
+  u_merge_stage2 2
+  u_ingest_stage3 3  u_merge_stage3 3  u_param_stage3 3
+}
+
+# Clock trunk and branches. Each tap is three buffers below the split in
+# channel 1, placed in the regions listed, the last being the tap's own.
+set trunk_buffer BUFx12_ASAP7_75t_L
+set clock_branches {
+  west     {channel0 west west}
+  channel0 {channel0 channel0 channel0}
+  channel1 {channel1 channel1 channel1}
+  channel2 {channel2 channel2 channel2}
+  channel3 {channel2 channel3 channel3}
+  east     {channel2 channel3 east}
+}
+
+# Delay buffer for balancing, and its delay at SS in seconds
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 15e-12

@@ -1,5 +1,8 @@
 # Lane partition settings
 
+# Threads, fixed so that runs repeat exactly
+set threads 4
+
 set level_macros {fakeram_256x64 fakeregfile_128x64}
 set level_partitions {}
 
@@ -14,6 +17,9 @@ set macro_halo {1.08 0.54}
 # Power grid
 set grid_script partition_grid.tcl
 
+# Rough placement that orders the scan chains
+set rough_place_args {}
+
 # Placement, and the farthest a cell may move in legalization in um
 set place_density 0.62
 set legalize_reach {27 27}
@@ -21,3 +27,16 @@ set legalize_reach {27 27}
 # Scan chains by clock, at most chain_limit flops each
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set chain_limit 500
+
+# Clock tree buffers, and leaf clusters in flops and um
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+
+# Hold repair margin in ps, which covers the few ps that flat timing reads
+# worse inside a partition than the partition alone
+set hold_margin 10
+
+# Global route capacity left after adjustment
+set route_adjustment 0.25

@@ -1,0 +1,278 @@
+# Top clock trunk, taps and balance
+
+# clk runs unbranched from the west pin to channel 1, the row space nearest the
+# middle of the strip, and splits there. Every tap is three buffers below the
+# split: the west region, each channel and the east region. Each tap drives the
+# partition pins in its region and, through a chain of delay buffers, a local
+# tree that the tree builder makes for the top's own registers. The chains are
+# sized so that the top's registers and the partitions' registers are clocked
+# together.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# Regions from the partitions' outlines, west to east
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $level_partitions} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+set partition_boxes [lsort -integer -index 0 $partition_boxes]
+set region_spans [list west [list [$core xMin] [lindex $partition_boxes 0 0]]]
+for {set index 1} {$index < [llength $partition_boxes]} {incr index} {
+  lappend region_spans channel[expr {$index - 1}] \
+    [list [lindex $partition_boxes [expr {$index - 1}] 1] [lindex $partition_boxes $index 0]]
+}
+lappend region_spans east [list [lindex $partition_boxes end 1] [$core xMax]]
+
+proc region_x {region} {
+  lassign [dict get $::region_spans $region] low high
+  return [expr {($low + $high) / 2}]
+}
+
+proc region_of {x} {
+  set best ""
+  set best_distance 0
+  dict for {region span} $::region_spans {
+    set distance [expr {abs($x - ([lindex $span 0] + [lindex $span 1]) / 2)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $region
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Add a buffer at x y in dbu, between an existing net and a new net of its own name
+proc add_buffer {name master_name x y input_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Insert a chain of delay buffers ahead of one load, next to it
+proc add_chain {iterm count prefix} {
+  if {$count <= 0} {
+    return
+  }
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {min(max($x, [$::core xMin] + 2000), [$::core xMax] - 2000)}]
+  $iterm disconnect
+  set current $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    incr ::chain_count
+    set current [add_buffer ${prefix}_$::chain_count $::delay_buffer $x $y $current]
+  }
+  $iterm connect $current
+}
+
+# Clock arrival at a pin at the loaded corner, midway between early and late
+proc arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [dict get $times clk $corner]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Collect the sinks of clk by region
+set clock_net [[$block findBTerm clk] getNet]
+set region_sinks [dict create]
+set sink_region [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set region [region_of $x]
+  dict lappend region_sinks $region $iterm
+  dict set sink_region [[$iterm getInst] getName] $region
+  $iterm disconnect
+}
+
+# Trunk from the west pin to the split in channel 1
+set net [add_buffer clk_trunk_0 $trunk_buffer [region_x west] $middle_y $clock_net]
+set net [add_buffer clk_trunk_1 $trunk_buffer [region_x channel0] $middle_y $net]
+set split_net [add_buffer clk_split $trunk_buffer [region_x channel1] $middle_y $net]
+
+# Three buffers from the split to each tap, each branch in a row of its own
+set tap_nets [dict create]
+set branch_index 0
+foreach {tap stages} $clock_branches {
+  set y [expr {round($middle_y + (($branch_index % 2) ? 1 : -1) * (1 + $branch_index / 2) * 1.08 * $dbu)}]
+  incr branch_index
+  set net $split_net
+  set stage_index 0
+  foreach region [lrange $stages 0 end-1] {
+    set net [add_buffer clk_branch_${tap}_$stage_index $trunk_buffer [region_x $region] $y $net]
+    incr stage_index
+  }
+  dict set tap_nets $tap [add_buffer clk_tap_$tap $trunk_buffer [region_x [lindex $stages end]] $y $net]
+}
+
+# Partition pins on the tap, the top's registers on a local net below it
+set local_nets {}
+dict for {tap tap_net} $tap_nets {
+  set tap_inst [$block findInst clk_tap_$tap]
+  lassign [$tap_inst getLocation] x y
+  set local_net [add_buffer clk_local_$tap $trunk_buffer [expr {$x + round(2.0 * $dbu)}] $y $tap_net]
+  lappend local_nets [$local_net getName]
+  if {![dict exists $region_sinks $tap]} {
+    continue
+  }
+  foreach iterm [dict get $region_sinks $tap] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $iterm connect $tap_net
+    } else {
+      $iterm connect $local_net
+    }
+  }
+}
+utl::info FLW 100 "Built the trunk, the split and [dict size $tap_nets] taps."
+
+# Gated nets get their own trees
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+set reg_clock_net [[[$block findBTerm reg_clk] getNet] getName]
+
+# Legalize the new buffers, then build the local trees
+detailed_placement -max_displacement $legalize_reach
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $local_nets $gated_nets $reg_clock_net] \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+free_test_pins
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each partition's own insertion delay, midway between its shortest and
+# longest clock path in its timing view
+proc insertion {partition corner} {
+  set view [open $::env(BUILD_ROOT)/$partition/abstract/${partition}_$corner.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> shortest]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> longest]} {
+    utl::error FLW 101 "No clock tree path in the $corner view of $partition."
+  }
+  return [expr {($shortest + $longest) / 2 * 1e-12}]
+}
+
+# Measure each tap, the top's flops under it and each partition's registers
+# at one corner, as three lists by tap
+proc measure {corner} {
+  sta::worst_slack_cmd max
+  set tap_times [dict create]
+  set flop_times [dict create]
+  set partition_times [dict create]
+  dict for {tap tap_net} $::tap_nets {
+    dict set tap_times $tap [arrival [sta::find_pin clk_tap_$tap/Y] $corner]
+    dict set flop_times $tap {}
+    dict set partition_times $tap {}
+  }
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $::sink_region [$inst getName]]} {
+      dict lappend flop_times [dict get $::sink_region [$inst getName]] [arrival $pin $corner]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::level_partitions} {
+      set time [expr {[arrival [sta::find_pin [$inst getName]/clk] $corner] + [insertion $master $corner]}]
+      dict lappend partition_times [dict get $::sink_region [$inst getName]] [list [$inst getName] $time]
+    }
+  }
+  return [list $tap_times $flop_times $partition_times]
+}
+
+# Balance the taps, then the local trees against the partitions, at SS.
+# Each round adds whole delay buffers below the target only, so it
+# converges from below.
+set balance_corner [lindex $corners 0]
+set chain_count 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [measure $balance_corner] tap_times
+  set latest [tcl::mathfunc::max {*}[dict values $tap_times]]
+  dict for {tap time} $tap_times {
+    set count [expr {int(($latest - $time) / $delay_step)}]
+    add_chain [[$block findInst clk_tap_$tap] findITerm A] $count clk_tap_delay
+  }
+  detailed_placement -max_displacement $legalize_reach
+  estimate_parasitics -placement
+}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [measure $balance_corner] tap_times flop_times partition_times
+  set latest 0
+  dict for {tap times} $flop_times {
+    if {[llength $times] > 0} {
+      set latest [expr {max($latest, [mean $times])}]
+    }
+  }
+  dict for {tap entries} $partition_times {
+    foreach entry $entries {
+      set latest [expr {max($latest, [lindex $entry 1])}]
+    }
+  }
+  dict for {tap times} $flop_times {
+    if {[llength $times] > 0} {
+      set count [expr {int(($latest - [mean $times]) / $delay_step)}]
+      add_chain [[$block findInst clk_local_$tap] findITerm A] $count clk_local_delay
+    }
+  }
+  dict for {tap entries} $partition_times {
+    foreach entry $entries {
+      lassign $entry name time
+      set count [expr {int(($latest - $time) / $delay_step)}]
+      add_chain [[$block findInst $name] findITerm clk] $count clk_partition_delay
+    }
+  }
+  detailed_placement -max_displacement $legalize_reach
+  estimate_parasitics -placement
+}
+utl::info FLW 102 "Added $chain_count delay buffers to balance the tree."
+
+# Report the balance at every corner
+set report [open $build/4_1_cts.balance.rpt w]
+foreach corner $corners {
+  lassign [measure $corner] tap_times flop_times partition_times
+  dict for {tap time} $tap_times {
+    set line [format "%-3s %-9s tap %6.1f ps" $corner $tap [expr {$time * 1e12}]]
+    set times [dict get $flop_times $tap]
+    if {[llength $times] > 0} {
+      append line [format ", top flops %6.1f ps mean, %6.1f to %6.1f" [expr {[mean $times] * 1e12}] \
+        [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+    }
+    foreach entry [dict get $partition_times $tap] {
+      append line [format ", %s registers %6.1f ps" [lindex $entry 0] [expr {[lindex $entry 1] * 1e12}]]
+    }
+    puts $report $line
+  }
+  set times [dict values $tap_times]
+  puts $report [format "%-3s tap to tap skew %.1f ps" $corner \
+    [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12}]]
+}
+close $report

@@ -1,0 +1,53 @@
+# Global routing and repair
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+free_test_pins
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_route_adjustments $route_adjustment
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -verbose -congestion_report_file $build/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair slew and capacitance on the routed wires
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $legalize_reach
+global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
+
+# Repair setup and hold at SS and FF on the routed wires
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement -max_displacement $legalize_reach
+global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
+check_placement
+
+# Report
+estimate_parasitics -global_routing
+set report [open $build/5_1_grt.rpt w]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  puts $report [format "Corner %s: setup worst slack %.1f ps, total %.1f ps; hold worst slack %.1f ps, total %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+puts $report "Instances [llength [$block getInsts]]"
+puts $report "Runtime [expr {[clock seconds] - $start}] s"
+close $report
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/5_1_grt.timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build/5_1_grt.timing.rpt
+
+write_guides $build/5_1_grt.guide
+write_db $build/5_1_grt.odb
