@@ -62,7 +62,8 @@
     "seconds": 40,
     "instance": "dut.u_fitter",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

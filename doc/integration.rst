@@ -189,14 +189,37 @@ the pins.
 Partition views
 ---------------
 
-``make abstract LEVEL=lme_lane`` (and ``lme_fitter``) writes the placed
+``make abstract LEVEL=lme_lane`` (and ``lme_fitter``) writes the routed
 partition's LEF and one Liberty view per corner (ss, tt, ff) under
-build/LEVEL/abstract/. Each corner is written in an OpenROAD session of its
-own from the partition's constraints, because with several corners loaded the
-fast view takes the slow clock-to-output and hides hold misses at the top.
-The top reads these views. Until the partitions are routed, the views come from
-placed databases with ideal clocks, so every top figure that rests on them is
-an estimate.
+build/LEVEL/abstract/, timed with the partition's own extracted parasitics.
+Each corner is written in an OpenROAD session of its own from the partition's
+constraints without ``set_driving_cell``, because with several corners loaded
+the fast view takes the slow clock-to-output and hides hold misses at the top,
+and a driving cell on the clock port is counted into every arc.
+
+Clock insertion
+---------------
+
+Each partition's tree is built by the tree builder from its ``clk`` pin, and
+its timing view states the insertion delay as its shortest and longest clock
+path. The top balances its own registers to the middle of that range.
+
+==========  ===============  ===============
+Partition   SS (ps)          FF (ps)
+==========  ===============  ===============
+lme_lane    177 to 300       107 to 197
+lme_fitter  226 to 303       138 to 191
+==========  ===============  ===============
+
+At the top, ``clk`` runs through two trunk buffers (west region and channel 0)
+to the split in channel 1, the row space nearest the middle of the strip.
+Every tap (west region, channels 0 to 3, east region) is three buffers below
+the split. A tap drives its partition's ``clk`` pin and, through a chain of
+delay buffers, the local tree of the top's own registers. The flow sizes the
+chains from the measured arrivals, balancing the sum of the SS and FF
+arrivals, because wire delay is the same at both corners while cell delay is
+not. build/basenji_lme/4_1_cts.balance.rpt gives each tap, the mean arrival
+of the top's registers under it and each partition's registers.
 
 Testbench
 ---------

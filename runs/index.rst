@@ -5,11 +5,11 @@ Each row is one run of the flow or of the sign-off command, in the order they
 were made. Timing at placement uses ideal clocks, the SDC's 5% derates and
 30 ps setup uncertainty, and the SRAMs' typical-only views, so it is an
 estimate. The figure in brackets is the same database timed on its global
-routes. Hold is not repaired or judged before the clock tree, and no run has
-reached detailed routing, so no run has a DRC count. The layout pictures in doc/images are
-from place-lane-2, place-fitter-2 and place-top-3. place-lane-2 and
-place-fitter-2 were repeated with the committed flow and gave the same
-figures.
+routes. Hold is not repaired or judged before the clock tree. Routed figures
+come from the flow's own extraction, and sign-off rows from the sign-off
+command's report (setup_slack and hold_slack over both corners). The
+DRC column counts the router's own markers, and the sign-off runs' deck
+markers are in their records.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +123,96 @@ figures.
      - 10,914
      - 2,411
      - top_placement
+   * - place-top-4
+     - basenji_lme
+     - placement, global route
+     - +123.4 (-2.1 routed)
+     - 0 (-2.1 routed)
+     - not run
+     - 13,297
+     - 2,599
+     - top_channels
+   * - place-top-5
+     - basenji_lme
+     - placement, global route
+     - +9.1 (-42.0 routed)
+     - 0 (-42.0 routed)
+     - not run
+     - 12,851
+     - 2,608
+     - top_channels
+   * - place-top-6
+     - basenji_lme
+     - placement, global route
+     - -77.5 (+78.9 routed)
+     - -3,732.6 (0 routed)
+     - not run
+     - 3,401
+     - 2,618
+     - top_channels
+   * - route-lane-1
+     - lme_lane
+     - GDS
+     - +26.1
+     - 0
+     - +7.3 SS, +6.4 FF
+     - 0
+     - 1,945
+     - partition_routing
+   * - route-fitter-1
+     - lme_fitter
+     - GDS
+     - +4.5
+     - 0
+     - +13.2 SS, +5.6 FF
+     - 0
+     - 6,339
+     - partition_routing
+   * - signoff-lane-1
+     - lme_lane
+     - sign-off, whole
+     - +26.1 (setup_slack)
+     - 0
+     - +6.4
+     - -
+     - 1,945
+     - partition_routing
+   * - signoff-fitter-1
+     - lme_fitter
+     - sign-off, whole
+     - +4.5 (setup_slack)
+     - 0
+     - +3.7
+     - -
+     - 6,339
+     - partition_routing
+   * - signoff-lane-2
+     - lme_lane
+     - sign-off, whole, recorded
+     - +26.1 (setup_slack)
+     - 0
+     - +6.4
+     - -
+     - 1,945
+     - partition_routing
+   * - place-top-7
+     - basenji_lme
+     - placement, global route
+     - -72.1 (+132.1 routed)
+     - -5,559.9 (0 routed)
+     - not run
+     - 2,879
+     - 2,599
+     - top_channels
+   * - signoff-fitter-2
+     - lme_fitter
+     - sign-off, whole, recorded
+     - +4.5 (setup_slack)
+     - 0
+     - +3.7
+     - -
+     - 6,339
+     - partition_routing
 
 Records
 -------
@@ -132,4 +222,7 @@ Records
    sizing
    fitter_outline
    top_placement
+   top_channels
+   partition_routing
+   top_clock_tree
    mutants

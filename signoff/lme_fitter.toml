@@ -74,3 +74,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# Outputs that the fitter holds at zero
+[[allow]]
+what = "constant_output"
+names = ["par_data[56]", "par_data[57]", "par_data[58]", "par_data[59]", "par_data[60]", "par_data[61]", "par_data[62]", "par_data[63]"]
+reason = "bits 63:56 of a parameter word are always zero, since its fields end at bit 55"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_fit_last[6]", "sts_fit_last[7]", "sts_fit_last[14]", "sts_fit_last[15]"]
+reason = "FIT_LAST bits 7:6 and 15:14 are unused and read as zero"

@@ -82,3 +82,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# Inputs that the lane never reads
+[[allow]]
+what = "unread_input"
+names = ["ing_data[48]", "ing_data[49]", "ing_data[50]", "ing_data[51]", "ing_data[52]", "ing_data[53]", "ing_data[54]", "ing_data[55]", "ing_data[56]", "ing_data[57]", "ing_data[58]", "ing_data[59]", "ing_data[60]", "ing_data[61]", "ing_data[62]", "ing_data[63]", "ing_data[112]", "ing_data[113]", "ing_data[114]", "ing_data[115]", "ing_data[116]", "ing_data[117]", "ing_data[118]", "ing_data[119]", "ing_data[120]", "ing_data[121]", "ing_data[122]", "ing_data[123]", "ing_data[124]", "ing_data[125]", "ing_data[126]", "ing_data[127]", "ing_data[176]", "ing_data[177]", "ing_data[178]", "ing_data[179]", "ing_data[180]", "ing_data[181]", "ing_data[182]", "ing_data[183]", "ing_data[184]", "ing_data[185]", "ing_data[186]", "ing_data[187]", "ing_data[188]", "ing_data[189]", "ing_data[190]", "ing_data[191]", "ing_data[240]", "ing_data[241]", "ing_data[242]", "ing_data[243]", "ing_data[244]", "ing_data[245]", "ing_data[246]", "ing_data[247]", "ing_data[248]", "ing_data[249]", "ing_data[250]", "ing_data[251]", "ing_data[252]", "ing_data[253]", "ing_data[254]", "ing_data[255]"]
+reason = "bits 63:48 of each pixel carry its motion, which only the fitter uses; the lane warps colour and depth"
+
+[[allow]]
+what = "unread_input"
+names = ["par_data[56]", "par_data[57]", "par_data[58]", "par_data[59]", "par_data[60]", "par_data[61]", "par_data[62]", "par_data[63]"]
+reason = "bits 63:56 of a parameter word are always zero, and the parameter bus carries them as zeros"

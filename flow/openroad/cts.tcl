@@ -115,7 +115,11 @@ repair_design
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Stop hold repair at the level's buffer limit and keep the database, so that
+# a first pass reaches routing and reports what is left
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  utl::warn FLW 73 "Hold repair stopped: $message"
+}
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
 check_placement

@@ -14,7 +14,14 @@ set start [clock seconds]
 
 # Route
 pin_access
-global_route -congestion_iterations 50 -verbose -congestion_report_file $build/5_1_grt.congestion.rpt
+# Route with a bounded number of rip-up rounds, and keep what overflow is left
+# for detailed routing to clear
+utl::teeStringBegin
+global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
+  -congestion_report_file $build/5_1_grt.congestion.rpt
+set route_log [utl::teeStringEnd]
+set route_overflow unknown
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> route_overflow
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed wires
@@ -26,7 +33,11 @@ global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.
 # Repair setup and hold at SS and FF on the routed wires
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Stop hold repair at the level's buffer limit and keep the database, so that
+# a first pass reaches routing and reports what is left
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  utl::warn FLW 73 "Hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
@@ -43,6 +54,7 @@ foreach corner $corners {
     [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
 }
+puts $report "Global route overflow $route_overflow"
 puts $report "Instances [llength [$block getInsts]]"
 puts $report "Runtime [expr {[clock seconds] - $start}] s"
 close $report

@@ -9,8 +9,8 @@
 # together.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set core_box [$block getCoreArea]
+set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 
 # Regions from the partitions' outlines, west to east
 set partition_boxes {}
@@ -21,12 +21,12 @@ foreach inst [$block getInsts] {
   }
 }
 set partition_boxes [lsort -integer -index 0 $partition_boxes]
-set region_spans [list west [list [$core xMin] [lindex $partition_boxes 0 0]]]
+set region_spans [list west [list [$core_box xMin] [lindex $partition_boxes 0 0]]]
 for {set index 1} {$index < [llength $partition_boxes]} {incr index} {
   lappend region_spans channel[expr {$index - 1}] \
     [list [lindex $partition_boxes [expr {$index - 1}] 1] [lindex $partition_boxes $index 0]]
 }
-lappend region_spans east [list [lindex $partition_boxes end 1] [$core xMax]]
+lappend region_spans east [list [lindex $partition_boxes end 1] [$core_box xMax]]
 
 proc region_x {region} {
   lassign [dict get $::region_spans $region] low high
@@ -67,7 +67,7 @@ proc add_chain {iterm count prefix} {
   }
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
-  set x [expr {min(max($x, [$::core xMin] + 2000), [$::core xMax] - 2000)}]
+  set x [expr {min(max($x, [$::core_box xMin] + 2000), [$::core_box xMax] - 2000)}]
   $iterm disconnect
   set current $net
   for {set stage 0} {$stage < $count} {incr stage} {
@@ -149,6 +149,10 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} {
+      # The tree builder looks up -clk_nets by name and loses escaped brackets
+      if {[string first "\\" [$net getName]] >= 0} {
+        $net rename [regsub -all {\\?[][]} [$net getName] _]
+      }
       lappend gated_nets [$net getName]
     }
   }
@@ -209,45 +213,63 @@ proc measure {corner} {
   return [list $tap_times $flop_times $partition_times]
 }
 
-# Balance the taps, then the local trees against the partitions, at SS.
-# Each round adds whole delay buffers below the target only, so it
-# converges from below.
-set balance_corner [lindex $corners 0]
+# Balance the taps, then the local trees against the partitions. Wire delay
+# is the same at SS and FF while cell delay is not, so each round balances the
+# sum of both corners' arrivals, which splits the remaining skew between them.
+# Each round adds whole delay buffers below the target only, so it converges
+# from below.
+proc corner_sum {found_ss found_ff} {
+  set sum [dict create]
+  dict for {tap time} $found_ss {
+    dict set sum $tap [expr {$time + [dict get $found_ff $tap]}]
+  }
+  return $sum
+}
+
+proc mean_sum {times_ss times_ff} {
+  return [expr {[mean $times_ss] + [mean $times_ff]}]
+}
+
+set slow_corner [lindex $corners 0]
+set fast_corner [lindex $corners 1]
+set sum_step [expr {$delay_step + $delay_step_fast}]
 set chain_count 0
 for {set round 0} {$round < 3} {incr round} {
-  lassign [measure $balance_corner] tap_times
-  set latest [tcl::mathfunc::max {*}[dict values $tap_times]]
-  dict for {tap time} $tap_times {
-    set count [expr {int(($latest - $time) / $delay_step)}]
+  lassign [measure $slow_corner] taps_ss
+  lassign [measure $fast_corner] taps_ff
+  set sums [corner_sum $taps_ss $taps_ff]
+  set latest [tcl::mathfunc::max {*}[dict values $sums]]
+  dict for {tap time} $sums {
+    set count [expr {int(($latest - $time) / $sum_step)}]
     add_chain [[$block findInst clk_tap_$tap] findITerm A] $count clk_tap_delay
   }
   detailed_placement -max_displacement $legalize_reach
   estimate_parasitics -placement
 }
 for {set round 0} {$round < 3} {incr round} {
-  lassign [measure $balance_corner] tap_times flop_times partition_times
+  lassign [measure $slow_corner] taps_ss flops_ss partitions_ss
+  lassign [measure $fast_corner] taps_ff flops_ff partitions_ff
   set latest 0
-  dict for {tap times} $flop_times {
+  dict for {tap times} $flops_ss {
     if {[llength $times] > 0} {
-      set latest [expr {max($latest, [mean $times])}]
+      set latest [expr {max($latest, [mean_sum $times [dict get $flops_ff $tap]])}]
     }
   }
-  dict for {tap entries} $partition_times {
-    foreach entry $entries {
-      set latest [expr {max($latest, [lindex $entry 1])}]
+  dict for {tap entries} $partitions_ss {
+    foreach entry $entries other [dict get $partitions_ff $tap] {
+      set latest [expr {max($latest, [lindex $entry 1] + [lindex $other 1])}]
     }
   }
-  dict for {tap times} $flop_times {
+  dict for {tap times} $flops_ss {
     if {[llength $times] > 0} {
-      set count [expr {int(($latest - [mean $times]) / $delay_step)}]
+      set count [expr {int(($latest - [mean_sum $times [dict get $flops_ff $tap]]) / $sum_step)}]
       add_chain [[$block findInst clk_local_$tap] findITerm A] $count clk_local_delay
     }
   }
-  dict for {tap entries} $partition_times {
-    foreach entry $entries {
-      lassign $entry name time
-      set count [expr {int(($latest - $time) / $delay_step)}]
-      add_chain [[$block findInst $name] findITerm clk] $count clk_partition_delay
+  dict for {tap entries} $partitions_ss {
+    foreach entry $entries other [dict get $partitions_ff $tap] {
+      set count [expr {int(($latest - [lindex $entry 1] - [lindex $other 1]) / $sum_step)}]
+      add_chain [[$block findInst [lindex $entry 0]] findITerm clk] $count clk_partition_delay
     }
   }
   detailed_placement -max_displacement $legalize_reach

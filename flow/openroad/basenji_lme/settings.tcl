@@ -42,8 +42,14 @@ set cts_cluster_diameter 50
 # worse inside a partition than the partition alone
 set hold_margin 10
 
+# Hold buffers allowed, in percent of the level's instances
+set hold_buffer_percent 40
+
 # Global route capacity held back for detailed routing, less on M6 and M7
 set route_adjustment 0.25
+
+# Rip-up rounds of global routing
+set route_iterations 20
 set upper_route_adjustment 0.10
 
 # Channel of each bus stage, 0 to 3 from west to east
@@ -66,6 +72,7 @@ set clock_branches {
   east     {channel2 channel3 east}
 }
 
-# Delay buffer for balancing, and its delay at SS in seconds
+# Delay buffer for balancing, and its delay at SS and FF in seconds
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 15e-12
+set delay_step_fast 8e-12

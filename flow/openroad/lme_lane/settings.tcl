@@ -38,5 +38,11 @@ set cts_cluster_diameter 50
 # worse inside a partition than the partition alone
 set hold_margin 10
 
+# Hold buffers allowed, in percent of the level's instances
+set hold_buffer_percent 20
+
 # Global route capacity left after adjustment
 set route_adjustment 0.25
+
+# Rip-up rounds of global routing
+set route_iterations 50
