@@ -90,7 +90,7 @@ Plan review
        state.
      - medium
      - Every clock gate opens while its domain is in reset.
-     - The four-state reset simulation (not written yet) and
+     - The four-state reset simulation (``make four-state``, passes) and
        ``test=both_resets`` from a random start.
    * - 10
      - A clock trunk fed from the west put the east port registers 124 ps
@@ -98,9 +98,9 @@ Plan review
      - high
      - ``clk`` runs to the middle of the strip and splits there into a
        balanced tree with at most 30 ps from tap to tap.
-     - The top's clock tree stage and the skew report over the port
-       registers at SS and FF (not run yet: the tree is built after
-       placement).
+     - The top's clock tree stage (route-top-1: 27.4 ps from tap to tap at
+       SS and 39.6 ps at FF on placement wires, so FF still misses) and the
+       tap skew check at SS and FF on the routed top (not run yet).
    * - 11
      - Two macro rows with halos and a 17 um band needed 101 um in a 100 um
        lane, and the band had fewer M4 tracks than the 260 nets crossing it.
