@@ -213,6 +213,15 @@ markers are in their records.
      - -
      - 6,339
      - partition_routing
+   * - route-top-1
+     - basenji_lme
+     - clock tree; global route, repair stopped
+     - -55.5 at the tree (test-mode path)
+     - -3,952.1 at the tree
+     - +7.5 FF at the tree
+     - 521 (M6)
+     - not measured
+     - top_clock_tree
 
 Records
 -------

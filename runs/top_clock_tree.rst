@@ -57,3 +57,13 @@ The worst setup path after the tree (-55.5 ps at SS) runs from ``rst_n``
 through the test-mode reset bypass into the register file. The flow frees
 ``test_mode`` for repair, so this path is timed in the flow. Sign-off holds
 ``test_mode`` at 0, where the path does not exist.
+
+Global routing of route-top-1 ran 20 rip-up rounds in 16 minutes and left
+521 overflow, all on M6::
+
+   M6              691676        324225           46.88%             1 /  0 / 521
+
+Hold repair on the global routes then started at -78 ps and about 24 ns of
+total negative hold slack and added buffers at about ten per round. It had
+not finished when the pass ended, and the run was stopped, so the top has no
+detailed route or GDS yet.
