@@ -54,11 +54,11 @@ module basenji_lme_tb;
   localparam int READY_SCRIPT = 2;
   localparam int READY_SLOW = 3;
 
-  // Ports, with the resets asserted unless the run starts from a random state
+  // Ports, with both resets high until power-up lowers them
   logic clk = 1'b0;
-  logic rst_n = $test$plusargs("test=both_resets") ? 1'b1 : 1'b0;
+  logic rst_n = 1'b1;
   logic reg_clk = 1'b0;
-  logic reg_rst_n = $test$plusargs("test=both_resets") ? 1'b1 : 1'b0;
+  logic reg_rst_n = 1'b1;
   logic s_axis_tvalid = 1'b0;
   wire s_axis_tready;
   logic [255:0] s_axis_tdata = '0;
@@ -936,7 +936,10 @@ module basenji_lme_tb;
       time_scale_now = data[15:0];
   endtask
 
+  // Lower both resets shortly after time 0, because the synchronizers'
+  // asynchronous assert needs a falling edge to leave a random start state
   task automatic power_up();
+    #(clk_period / 4.0);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     checking = 1'b1;
