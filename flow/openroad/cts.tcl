@@ -38,8 +38,10 @@ if {[file exists $flow_dir/$level/clock_tree.tcl]} {
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
-  # Hang each macro on the nearest leaf net of its own clock, among those that
-  # drive flops through buffers only, so that no gated branch clocks a macro
+  # Clock each macro from a buffer of its own beside its clock pins, fed from
+  # the input of the nearest leaf buffer of its clock. That leaf drives flops
+  # through buffers only, so no gated branch clocks a macro, and the macro's
+  # pin load and wire stay off the flops' leaf.
   proc tree_root {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
       set driver ""
@@ -76,10 +78,20 @@ if {[file exists $flow_dir/$level/clock_tree.tcl]} {
   }
 
   set leaves [leaf_nets]
+  set macro_pins [dict create]
   foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
-    set macro [$iterm getInst]
-    lassign [$macro getLocation] macro_x macro_y
+    dict lappend macro_pins [list [[$iterm getInst] getName] $root_name] $iterm
+  }
+
+  set halo_x [expr {round([lindex $macro_halo 0] * [$block getDbUnitsPerMicron])}]
+  dict for {key iterms} $macro_pins {
+    lassign $key macro_name root_name
+    set macro [$block findInst $macro_name]
+    set pin_box [[lindex $iterms 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -88,18 +100,37 @@ if {[file exists $flow_dir/$level/clock_tree.tcl]} {
         continue
       }
       lassign [$driver getLocation] x y
-      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $driver
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      utl::error FLW 71 "No leaf net of $root_name for [$macro getName]."
+      utl::error FLW 71 "No leaf net of $root_name for $macro_name."
     }
-    $iterm connect $best
-    utl::info FLW 72 "Clocked [$macro getName]/[[$iterm getMTerm] getName] from [$best getName]."
+
+    # Place the buffer just outside the halo on the pins' side
+    set master [$best getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_[string map {. _ / _} $macro_name]]
+    set net [odb::dbNet_create $block [$buffer getName]_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    set macro_box [$macro getBBox]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$macro_box xMin] - $halo_x - [$master getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $halo_x}]
+    }
+    $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 72 "Clocked $macro_name from [$buffer getName], beside leaf buffer [$best getName]."
   }
+  global_connect
 
   # Time with the built tree, so that port budgets count from the mean arrival
   set ::clock_tree_built 1
