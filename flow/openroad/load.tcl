@@ -81,6 +81,13 @@ proc free_test_pins {} {
   foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
   }
+
+  # With test_mode free, the reset pins also reach every reset register's data
+  # pin through the test-mode reset bypass, which is used only in shift at
+  # 100 MHz. Time those paths at the shift period so that repair leaves them.
+  if {[info exists ::test_reset_ports]} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports $::test_reset_ports]
+  }
 }
 
 # Leave part of each routing layer's capacity to detailed routing. The top's

@@ -3,10 +3,10 @@
 # clk runs unbranched from the west pin to channel 1, the row space nearest the
 # middle of the strip, and splits there. Every tap is three buffers below the
 # split: the west region, each channel and the east region. Each tap drives the
-# partition pins in its region and, through a chain of delay buffers, a local
-# tree that the tree builder makes for the top's own registers. The chains are
-# sized so that the top's registers and the partitions' registers are clocked
-# together.
+# partition pins in its region and, through chains of delay buffers, a local
+# tree for the top's ungated registers and one for its clock gates. The chains
+# are sized so that the top's registers, gated or not, and the partitions'
+# registers are clocked together.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
@@ -123,8 +123,11 @@ foreach {tap stages} $clock_branches {
   dict set tap_nets $tap [add_buffer clk_tap_$tap $trunk_buffer [region_x [lindex $stages end]] $y $net]
 }
 
-# Partition pins on the tap, the top's registers on a local net below it
+# Partition pins on the tap, the top's registers on a local net below it and
+# its clock gates on a net of their own, because a gated branch adds the gate
+# and a tree below it
 set local_nets {}
+set gate_taps {}
 dict for {tap tap_net} $tap_nets {
   set tap_inst [$block findInst clk_tap_$tap]
   lassign [$tap_inst getLocation] x y
@@ -133,9 +136,18 @@ dict for {tap tap_net} $tap_nets {
   if {![dict exists $region_sinks $tap]} {
     continue
   }
+  set gate_net ""
   foreach iterm [dict get $region_sinks $tap] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
       $iterm connect $tap_net
+    } elseif {[string match ICG* [$master getName]]} {
+      if {$gate_net eq ""} {
+        set gate_net [add_buffer clk_gate_$tap $trunk_buffer [expr {$x + round(4.0 * $dbu)}] $y $tap_net]
+        lappend local_nets [$gate_net getName]
+        lappend gate_taps $tap
+      }
+      $iterm connect $gate_net
     } else {
       $iterm connect $local_net
     }
@@ -185,22 +197,34 @@ proc insertion {partition corner} {
   return [expr {($shortest + $longest) / 2 * 1e-12}]
 }
 
-# Measure each tap, the top's flops under it and each partition's registers
-# at one corner, as three lists by tap
+# Measure each tap, the top's ungated and gated flops under it and each
+# partition's registers at one corner, as four lists by tap. A gated flop
+# belongs to the region that it is placed in.
 proc measure {corner} {
   sta::worst_slack_cmd max
   set tap_times [dict create]
   set flop_times [dict create]
+  set gated_times [dict create]
   set partition_times [dict create]
   dict for {tap tap_net} $::tap_nets {
     dict set tap_times $tap [arrival [sta::find_pin clk_tap_$tap/Y] $corner]
     dict set flop_times $tap {}
+    dict set gated_times $tap {}
     dict set partition_times $tap {}
   }
   foreach pin [sta::all_registers -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $::sink_region [$inst getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $::sink_region [$inst getName]]} {
       dict lappend flop_times [dict get $::sink_region [$inst getName]] [arrival $pin $corner]
+    } else {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      set region [region_of [lindex [$inst getLocation] 0]]
+      if {[dict exists $times clk $corner] && $region in $::gate_taps} {
+        dict lappend gated_times $region [dict get $times clk $corner]
+      }
     }
   }
   foreach inst [$::block getInsts] {
@@ -210,7 +234,7 @@ proc measure {corner} {
       dict lappend partition_times [dict get $::sink_region [$inst getName]] [list [$inst getName] $time]
     }
   }
-  return [list $tap_times $flop_times $partition_times]
+  return [list $tap_times $flop_times $partition_times $gated_times]
 }
 
 # Balance the taps, then the local trees against the partitions. Wire delay
@@ -247,12 +271,17 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 for {set round 0} {$round < 3} {incr round} {
-  lassign [measure $slow_corner] taps_ss flops_ss partitions_ss
-  lassign [measure $fast_corner] taps_ff flops_ff partitions_ff
+  lassign [measure $slow_corner] taps_ss flops_ss partitions_ss gated_ss
+  lassign [measure $fast_corner] taps_ff flops_ff partitions_ff gated_ff
   set latest 0
   dict for {tap times} $flops_ss {
     if {[llength $times] > 0} {
       set latest [expr {max($latest, [mean_sum $times [dict get $flops_ff $tap]])}]
+    }
+  }
+  dict for {tap times} $gated_ss {
+    if {[llength $times] > 0} {
+      set latest [expr {max($latest, [mean_sum $times [dict get $gated_ff $tap]])}]
     }
   }
   dict for {tap entries} $partitions_ss {
@@ -264,6 +293,12 @@ for {set round 0} {$round < 3} {incr round} {
     if {[llength $times] > 0} {
       set count [expr {int(($latest - [mean_sum $times [dict get $flops_ff $tap]]) / $sum_step)}]
       add_chain [[$block findInst clk_local_$tap] findITerm A] $count clk_local_delay
+    }
+  }
+  dict for {tap times} $gated_ss {
+    if {[llength $times] > 0} {
+      set count [expr {int(($latest - [mean_sum $times [dict get $gated_ff $tap]]) / $sum_step)}]
+      add_chain [[$block findInst clk_gate_$tap] findITerm A] $count clk_gate_delay
     }
   }
   dict for {tap entries} $partitions_ss {
@@ -280,13 +315,14 @@ utl::info FLW 102 "Added $chain_count delay buffers to balance the tree."
 # Report the balance at every corner
 set report [open $build/4_1_cts.balance.rpt w]
 foreach corner $corners {
-  lassign [measure $corner] tap_times flop_times partition_times
+  lassign [measure $corner] tap_times flop_times partition_times gated_times
   dict for {tap time} $tap_times {
     set line [format "%-3s %-9s tap %6.1f ps" $corner $tap [expr {$time * 1e12}]]
-    set times [dict get $flop_times $tap]
-    if {[llength $times] > 0} {
-      append line [format ", top flops %6.1f ps mean, %6.1f to %6.1f" [expr {[mean $times] * 1e12}] \
-        [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+    foreach {label times} [list "top flops" [dict get $flop_times $tap] "gated flops" [dict get $gated_times $tap]] {
+      if {[llength $times] > 0} {
+        append line [format ", %s %6.1f ps mean, %6.1f to %6.1f" $label [expr {[mean $times] * 1e12}] \
+          [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+      }
     }
     foreach entry [dict get $partition_times $tap] {
       append line [format ", %s registers %6.1f ps" [lindex $entry 0] [expr {[lindex $entry 1] * 1e12}]]
@@ -298,3 +334,79 @@ foreach corner $corners {
     [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12}]]
 }
 close $report
+
+# Delay the data pins of the registers that the input ports reach through at
+# most three gates, for three quarters of each hold miss, within their setup
+# slack. The ingest inputs also feed the admission logic, whose setup is
+# critical, and hold repair would put its buffers on the shared input nets.
+# Repair then finishes the job on each register's own net.
+proc add_data_chain {iterm count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::delay_buffer]
+  lassign [[$iterm getInst] getLocation] x y
+  set current [$iterm getNet]
+  $iterm disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    incr ::port_chain_count
+    set name port_hold_$::port_chain_count
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect $current
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set current $net
+  }
+  $iterm connect $current
+}
+
+# Walk the fanout of every input port, collecting register data pins
+set port_loads [dict create]
+foreach port [get_ports -filter "direction == input"] {
+  set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+  for {set depth 0} {$depth <= 3 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] in {D SI}} {
+            dict set port_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+          }
+        } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+}
+
+# Size the chains first, then edit. Slack comes in ps.
+set port_chain_count 0
+set port_chains {}
+set step_fast [expr {$delay_step_fast * 1e12}]
+set step_slow [expr {$delay_step * 1e12}]
+dict for {name iterm} $port_loads {
+  set pin [get_pins $name]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  set count [expr {int(0.75 * ($hold_margin - $hold) / $step_fast)}]
+  set count [expr {min($count, int(($setup - $hold_margin) / $step_slow))}]
+  if {$count > 0} {
+    lappend port_chains [list $iterm $count]
+  }
+}
+foreach entry $port_chains {
+  add_data_chain {*}$entry
+}
+utl::info FLW 103 "Added $port_chain_count delay buffers at [llength $port_chains] registers behind input ports."
+detailed_placement -max_displacement $legalize_reach
+estimate_parasitics -placement

@@ -61,13 +61,17 @@ set stage_channels {
 }
 
 # Clock trunk and branches. Each tap is three buffers below the split in
-# channel 1, placed in the regions listed, the last being the tap's own.
+# channel 1, placed in the regions listed, the last being the tap's own. The
+# near taps' branches run out to the next channel and back, so that every
+# branch has two or three hops of about 110 um. Wire delay is the same at SS
+# and FF while buffer delay is not, so branches of unequal wire cannot be
+# balanced at both corners by delay buffers alone.
 set trunk_buffer BUFx12_ASAP7_75t_L
 set clock_branches {
   west     {channel0 west west}
-  channel0 {channel0 channel0 channel0}
-  channel1 {channel1 channel1 channel1}
-  channel2 {channel2 channel2 channel2}
+  channel0 {channel0 channel1 channel0}
+  channel1 {channel2 channel1 channel1}
+  channel2 {channel2 channel3 channel2}
   channel3 {channel2 channel3 channel3}
   east     {channel2 channel3 east}
 }
@@ -76,3 +80,6 @@ set clock_branches {
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 15e-12
 set delay_step_fast 8e-12
+
+# Reset pins that the test-mode bypass takes to the registers
+set test_reset_ports {rst_n reg_rst_n}
