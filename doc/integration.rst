@@ -202,24 +202,54 @@ Clock insertion
 
 Each partition's tree is built by the tree builder from its ``clk`` pin, and
 its timing view states the insertion delay as its shortest and longest clock
-path. The top balances its own registers to the middle of that range.
+path. The top balances its own registers to the middle of that range. Each
+SRAM and register file is clocked from a buffer of its own beside its clock
+pins, fed from the input of the nearest leaf buffer, so a macro's pin load
+never slows a flop leaf.
 
 ==========  ===============  ===============
 Partition   SS (ps)          FF (ps)
 ==========  ===============  ===============
-lme_lane    177 to 300       107 to 197
-lme_fitter  226 to 303       138 to 191
+lme_lane    162 to 216       100 to 134
+lme_fitter  207 to 260       127 to 160
 ==========  ===============  ===============
 
 At the top, ``clk`` runs through two trunk buffers (west region and channel 0)
 to the split in channel 1, the row space nearest the middle of the strip.
 Every tap (west region, channels 0 to 3, east region) is three buffers below
-the split. A tap drives its partition's ``clk`` pin and, through a chain of
-delay buffers, the local tree of the top's own registers. The flow sizes the
-chains from the measured arrivals, balancing the sum of the SS and FF
-arrivals, because wire delay is the same at both corners while cell delay is
-not. build/basenji_lme/4_1_cts.balance.rpt gives each tap, the mean arrival
-of the top's registers under it and each partition's registers.
+the split, and the buffers can stand only in the regions, because the strips
+over the partitions have no rows. The branches of the near taps run out to
+the next channel and back, so that every branch carries two or three hops of
+about 110 um:
+
+=========  ==================================
+Tap        Branch buffers, split to tap
+=========  ==================================
+west       channel 0, west, west
+channel0   channel 0, channel 1, channel 0
+channel1   channel 2, channel 1, channel 1
+channel2   channel 2, channel 3, channel 2
+channel3   channel 2, channel 3, channel 3
+east       channel 2, channel 3, east
+=========  ==================================
+
+Wire delay is the same at SS and FF, while cell delay is not, so taps with
+unequal wire cannot be balanced at both corners by delay buffers alone. A tap
+drives its partition's ``clk`` pin and, through chains of delay buffers, two
+local trees: one for the top's ungated registers and one for its clock gates.
+Most of the top's registers (the bus stages and the output FIFO) sit behind a
+clock gate, whose branch is about 100 ps later at FF than an ungated one, so
+the flow sizes each chain from the measured arrivals of its own group. Each
+round balances the sum of the SS and FF arrivals. build/basenji_lme/4_1_cts.balance.rpt
+gives each tap, the mean arrival of the top's ungated and gated registers
+under it and each partition's registers.
+
+The ingest port registers need extra hold delay at FF, because their budget
+counts from the mean clock arrival and the 5% derates act on about 600 ps of
+insertion. Their input nets also feed the admission
+logic, whose setup is critical, so the flow puts delay chains at the data pins
+of the registers that the input ports reach through at most three gates
+before hold repair runs.
 
 Testbench
 ---------

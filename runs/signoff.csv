@@ -13,15 +13,15 @@ lme_fitter,synth_cells,44411
 lme_fitter,timed_endpoints,21196
 lme_fitter,wire_length_um,238977
 lme_lane,bench_cycles_per_tile,256
-lme_lane,cell_area_um2,1945.06
+lme_lane,cell_area_um2,1881.37
 lme_lane,core_area_um2,10006.4
 lme_lane,die_area_um2,10058.2
 lme_lane,excepted_endpoints,0
 lme_lane,exceptions,4
-lme_lane,hold_slack_ns,0.006433
+lme_lane,hold_slack_ns,0.00439
 lme_lane,period_ns,1
-lme_lane,power_mw,55.9098
-lme_lane,setup_slack_ns,0.026062
-lme_lane,synth_cells,11351
+lme_lane,power_mw,55.8269
+lme_lane,setup_slack_ns,0.063853
+lme_lane,synth_cells,11362
 lme_lane,timed_endpoints,9672
-lme_lane,wire_length_um,102600
+lme_lane,wire_length_um,103119
