@@ -1,17 +1,17 @@
 name,figure,value
 lme_fitter,bench_cycles_per_tile,256
-lme_fitter,cell_area_um2,6338.84
+lme_fitter,cell_area_um2,6311.33
 lme_fitter,core_area_um2,12972.3
 lme_fitter,die_area_um2,13039.5
 lme_fitter,excepted_endpoints,0
 lme_fitter,exceptions,4
-lme_fitter,hold_slack_ns,0.003687
+lme_fitter,hold_slack_ns,0.005413
 lme_fitter,period_ns,1
-lme_fitter,power_mw,14.118
-lme_fitter,setup_slack_ns,0.004508
-lme_fitter,synth_cells,44411
+lme_fitter,power_mw,14.0926
+lme_fitter,setup_slack_ns,0.026405
+lme_fitter,synth_cells,44528
 lme_fitter,timed_endpoints,21196
-lme_fitter,wire_length_um,238977
+lme_fitter,wire_length_um,229110
 lme_lane,bench_cycles_per_tile,256
 lme_lane,cell_area_um2,1881.37
 lme_lane,core_area_um2,10006.4
