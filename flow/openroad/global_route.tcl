@@ -24,24 +24,27 @@ set route_overflow unknown
 regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> route_overflow
 estimate_parasitics -global_routing
 
-# Repair slew and capacitance on the routed wires
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement $legalize_reach
-global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
+# Repair on the routed wires where the level allows it
+if {$route_repair} {
+  # Repair slew and capacitance on the routed wires
+  repair_design
+  global_route -start_incremental
+  detailed_placement -max_displacement $legalize_reach
+  global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
 
-# Repair setup and hold at SS and FF on the routed wires
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
-# Stop hold repair at the level's buffer limit and keep the database, so that
-# a first pass reaches routing and reports what is left
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
-  utl::warn FLW 73 "Hold repair stopped: $message"
+  # Repair setup and hold at SS and FF on the routed wires
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -verbose
+  # Stop hold repair at the level's buffer limit and keep the database, so that
+  # a first pass reaches routing and reports what is left
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    utl::warn FLW 73 "Hold repair stopped: $message"
+  }
+  global_route -start_incremental
+  detailed_placement -max_displacement $legalize_reach
+  global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
+  check_placement
 }
-global_route -start_incremental
-detailed_placement -max_displacement $legalize_reach
-global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
-check_placement
 
 # Report
 estimate_parasitics -global_routing

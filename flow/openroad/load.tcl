@@ -74,6 +74,11 @@ proc read_constraints {sdc} {
 }
 
 
+# Repair after global routing unless a level's settings turn it off
+if {![info exists route_repair]} {
+  set route_repair 1
+}
+
 # Free the scan enable and test mode, which the constraints hold constant, so
 # that repair buffers them and the shift paths get hold repair. The stages that
 # check the constraints keep them held.

@@ -52,6 +52,12 @@ set route_adjustment 0.25
 set route_iterations 20
 set upper_route_adjustment 0.10
 
+# No repair on the global routes. The global router rates M6 over the
+# partitions at about half its tracks, so the rerouting after each repair
+# ran for over half an hour on the bus rows. The tree stage meets timing,
+# and the routed database is judged by extraction.
+set route_repair 0
+
 # Channel of each bus stage, 0 to 3 from west to east
 set stage_channels {
   u_ingest_stage0 0  u_param_stage0 0
