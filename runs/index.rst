@@ -222,6 +222,42 @@ markers are in their records.
      - 521 (M6)
      - not measured
      - top_clock_tree
+   * - route-lane-2
+     - lme_lane
+     - GDS and views
+     - +63.9 (flow extraction)
+     - 0
+     - +4.4 FF
+     - 0
+     - 1,881
+     - partition_rebuild
+   * - route-fitter-2
+     - lme_fitter
+     - GDS and views
+     - +26.4 (flow extraction)
+     - 0
+     - +5.4 FF
+     - 0
+     - 6,311
+     - partition_rebuild
+   * - signoff-lane-3
+     - lme_lane
+     - sign-off, whole, recorded, PASS
+     - +63.9 (setup_slack)
+     - 0
+     - +4.4
+     - -
+     - 1,881
+     - partition_rebuild
+   * - signoff-fitter-3
+     - lme_fitter
+     - sign-off, whole, recorded, PASS
+     - +26.4 (setup_slack)
+     - 0
+     - +5.4
+     - -
+     - 6,311
+     - partition_rebuild
 
 Records
 -------
@@ -234,4 +270,5 @@ Records
    top_channels
    partition_routing
    top_clock_tree
+   partition_rebuild
    mutants

@@ -108,11 +108,12 @@ separated.
 Sign-off
 --------
 
-The first run of the rebuilt lane failed only because its three pending rows
-no longer had anything to cover, so the rows were removed and the run was
-repeated. signoff-lane-3 ends::
+The first runs of the rebuilt partitions failed only because their pending
+rows no longer had anything to cover, so the rows were removed and the runs
+were repeated. Both repeated runs end in a pass::
 
    SIGNOFF PASS lme_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS lme_fitter: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -120,27 +121,52 @@ repeated. signoff-lane-3 ends::
    * - Figure
      - signoff-lane-2
      - signoff-lane-3
+     - signoff-fitter-2
+     - signoff-fitter-3
    * - Verdict
+     - OPEN, 24 passed
+     - PASS, 27 passed
      - OPEN, 24 passed
      - PASS, 27 passed
    * - Setup / hold slack (ps)
      - +26.1 / +6.4
      - +63.9 / +4.4
+     - +4.5 / +3.7
+     - +26.4 / +5.4
    * - Port register skew (ps)
      - 85
      - 14.5
+     - 35.9
+     - 12.9
    * - Clock slew (ps)
      - 212
      - 41.5
-   * - Static IR drop
+     - 100.6
+     - 45.3
+   * - Static IR drop, worst rail
      - 0.55%
      - 0.74%
+     - 0.98%
+     - 0.27%
    * - DRC markers beyond a stock block's
      - 28
+     - 0
+     - 2
      - 0
    * - Power (mW)
      - 55.9
      - 55.8
+     - 14.1
+     - 14.1
+   * - Logic cells counted by sign-off
+     - not read
+     - 10,714
+     - not read
+     - 41,620
 
-The IR drop rose from 0.55% to 0.74%, still within the lane's 1% share. Its
-cause was not traced.
+The lane's IR drop rose and the fitter's fell. Both stay within the 1% share
+of a partition, and neither change was traced to its cause.
+
+Unchecked: the partitions' timing views were written from the routed
+databases in one session a corner, but no sign-off run reads them alone; the
+top's sign-off and flat timing judge them.

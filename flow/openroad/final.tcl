@@ -8,6 +8,17 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Give every net that shares its name with an instance a suffix, because
+# Verilog, DEF and SPEF readers keep instances and nets in one name space
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 90 "Renamed $renamed nets that shared an instance's name."
+
 # Fill the rows, with decaps first, and join every new cell to the supplies
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
