@@ -258,6 +258,24 @@ markers are in their records.
      - -
      - 6,311
      - partition_rebuild
+   * - route-top-2
+     - basenji_lme
+     - GDS, no repair on global routes
+     - -110.8 (flow extraction)
+     - -372.5
+     - -113.2 FF
+     - 3,568 (GR)
+     - 2,883
+     - top_route
+   * - signoff-top-1
+     - basenji_lme
+     - sign-off, whole, recorded, FAIL
+     - -110.8 (setup_slack)
+     - -412.6 (flat)
+     - -113.2
+     - -
+     - 2,883
+     - top_route
 
 Records
 -------
@@ -271,4 +289,5 @@ Records
    partition_routing
    top_clock_tree
    partition_rebuild
+   top_route
    mutants

@@ -98,3 +98,60 @@ tree stage. On the global routes, without that repair, the run reads::
 
    Corner ss: setup worst slack -113.8 ps, total -380.2 ps; hold worst slack -57.4 ps, total -503.7 ps
    Corner ff: setup worst slack 224.5 ps, total 0.0 ps; hold worst slack -76.1 ps, total -2832.0 ps
+
+The routed top reads, at the final stage on its own extraction::
+
+   Corner ss: setup worst slack -110.8 ps, total -372.5 ps; hold worst slack -93.5 ps, total -360.5 ps
+   Corner ff: setup worst slack 235.0 ps, total 0.0 ps; hold worst slack -113.2 ps, total -7076.1 ps
+
+Detailed routing took 75 minutes on 8 threads and ended with no violation.
+The setup misses are four tag pointer registers of the output queue in
+channel 3, fed over about 110 um from the east region through small gates.
+The hold misses sit between channel 3 and lane 2 and between channels 1 and
+2: after routing, the clock branches no longer match the balance that the
+tree stage made on estimated wires. The channel 3 tap reads 220 ps at FF, the
+channel 2 branch's two return hops read 132 and 109 ps, and the tree stage
+had estimated every tap at about 410 ps.
+
+Sign-off
+--------
+
+The first sign-off run of the routed top was stopped, because every net that
+the tree and the port chains had named after its buffer lost its parasitics
+(2,981 of 18,048 nets) and Yosys refused the netlist::
+
+   ERROR: Cannot add cell `\clk_branch_channel0_0' because a signal with the same name was already created
+
+The final stage now renames such nets (3,041 of them). The repeated run,
+signoff-top-1, ends::
+
+   SIGNOFF FAIL basenji_lme (not signed off): 22 passed; failed: structure, crossings, ir; open: gatesim, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in signoff-top-1
+   * - slack
+     - setup -110.8 ps, hold -113.2 ps
+   * - electrical
+     - slew up to 0.68 ns on the tag pointer paths
+   * - clocks
+     - clock slew 65.5 ps at TT, port skew 51.6 ps (1 of 470)
+   * - ir
+     - 19.9% on VDD, 19.2% on VSS, fed from the M9 pin shapes
+   * - gatesim
+     - ``both_resets`` stops at 5 ns on a lane assertion armed by a random reset pulse
+   * - structure, crossings
+     - 16 unread write data bits and the fitter's tied-off status bits, since listed with reasons
+   * - drc, lvs, routing, equiv, bench, coverage, mutants, levels
+     - pass
+
+Flat timing over both levels (118,274 cells, every lane instance, sign-off
+parasitics) reads setup -110.8 ps at SS, hold -93.5 ps at SS and -118.3 ps
+at FF, on the same paths. The routed top's 54 scan chains shift in the scan
+shift simulation.
+
+Unchecked in this pass: the tap skew and IR share own checks on the routed
+top, a rerun of sign-off after the new [[allow]] and [[crossing]] entries,
+and the tree built with the buffer nets named apart from their buffers.

@@ -105,3 +105,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# Register write data above bit 15
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field lies above bit 15 (CTRL bit 0, TIME_SCALE 15:0, STATUS 3:0), so synthesis drops the upper write data"
+
+# Unused status bits from the fitter
+[[crossing]]
+scheme = "static"
+from = ["u_fitter.sts_fit_last"]
+to = ["u_regfile.read_data[*]_reg"]
+reason = "FIT_LAST bits 7:6 and 15:14 are tied to zero inside the fitter, so its timing view gives them no arc; the register file reads a constant"
