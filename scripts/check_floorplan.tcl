@@ -95,7 +95,13 @@ set highest_supply -1
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set layer [expr {[$box isVia] ? [[$box getBlockVia] getTopLayer] : [$box getTechLayer]}]
+      if {![$box isVia]} {
+        set layer [$box getTechLayer]
+      } elseif {[$box getBlockVia] ne "NULL"} {
+        set layer [[$box getBlockVia] getTopLayer]
+      } else {
+        set layer [[$box getTechVia] getTopLayer]
+      }
       set index [lsearch $layer_order [$layer getName]]
       if {$index > $highest_supply} {
         set highest_supply $index
