@@ -1,5 +1,5 @@
 # Basenji-LME top sign-off
-include = "signoff/basenji_lme.limits.toml"
+include = ["signoff/basenji_lme.limits.toml", "signoff/basenji_lme.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -5,13 +5,13 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $build/3_2_place.odb
 read_constraints $::env(SDC)
 free_test_pins
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_route_layers -]
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Clock wires run on M5, which has a third of the resistance that the
-# platform assumes for clock nets
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the layers that they route on, which have a third to
+# a quarter of the resistance that the platform assumes for clock nets
+set_wire_rc -clock -layers $clock_wire_layers
 
 if {[file exists $flow_dir/$level/clock_tree.tcl]} {
   source $flow_dir/$level/clock_tree.tcl

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $build/5_1_grt.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_route_layers -]
 read_guides $build/5_1_grt.guide
 set start [clock seconds]
 

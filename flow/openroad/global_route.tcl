@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_test_pins
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_route_layers -]
 set_route_adjustments $route_adjustment
 set block [ord::get_db_block]
 set start [clock seconds]

@@ -33,7 +33,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set height [expr {[$die yMax] / double($dbu)}]
 set sources [open $build/power_sources.toml w]
-puts $sources "# Bump sites of the top level, on its M9 straps"
+puts $sources "# Bump sites of the top level, on its M9 straps, written by flow/openroad/top_grid.tcl"
 puts $sources "\[power\]"
 foreach net {VDD VSS} first_row {13.5 33.5} {
   set straps {}
@@ -63,3 +63,13 @@ foreach net {VDD VSS} first_row {13.5 33.5} {
   utl::info FLW 41 "$net has $sites bump sites on [llength $straps] M9 straps."
 }
 close $sources
+
+# Stop when the sign-off configuration's copy of the sites differs, because
+# the IR check would then feed the grid at the wrong points
+set committed [file join [file dirname [file dirname $flow_dir]] signoff basenji_lme.bumps.toml]
+set written [open $build/power_sources.toml]
+set copy [expr {[file readable $committed] ? [read [open $committed]] : ""}]
+if {[read $written] ne $copy} {
+  utl::error FLW 42 "$committed differs from $build/power_sources.toml: copy the new sites into it."
+}
+close $written

@@ -11,6 +11,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 set pin_layer M4
 
+# Clock nets above the leaves route on M6 and M7 only, and their estimate uses
+# those layers. With M4 allowed, the global router sent the branch hops around
+# the partitions' ends at twice their length, and the routed taps no longer
+# matched the tree.
+set clock_route_layers {M6 M7}
+set clock_wire_layers {M6 M7}
+
 # Halo around the partitions in x and y. The y halo reaches past the die edge
 # above the partitions, so that no row is left in the strips over them.
 set macro_halo {0.54 2.43}
@@ -32,11 +39,13 @@ set legalize_reach {70 27}
 set scan_chains {clk {0 1 2 3 4 5 6 7 8} reg_clk {9}}
 set chain_limit 500
 
-# Clock tree buffers, and leaf clusters in flops and um
+# Clock tree buffers, and leaf clusters in flops and um. Clusters span at
+# most 30 um, because 50 um leaves over the ingest stages in channel 0 broke
+# the 60 ps clock slew limit at TT.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
-set cts_cluster_diameter 50
+set cts_cluster_diameter 30
 
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone

@@ -11,6 +11,10 @@ set min_routing_layer M2
 set max_routing_layer M5
 set pin_layer M4
 
+# Clock nets above the leaves, and the layers that estimate clock wires
+set clock_route_layers {M4 M5}
+set clock_wire_layers {M4 M5}
+
 # Macro halo in x and y
 set macro_halo {1.08 0.54}
 

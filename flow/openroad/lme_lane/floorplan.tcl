@@ -4,10 +4,6 @@
 # M4 tracks, so that the banks' M4 pins land on tracks.
 set macro_grid 2.16
 
-# Pin channels west of the source banks and between the source and output banks
-set west_channel 13.5
-set shared_channel 18.5
-
 set source_banks [macros_of fakeram_256x64]
 set output_banks [macros_of fakeregfile_128x64]
 if {[llength $source_banks] != 4 || [llength $output_banks] != 4} {
@@ -19,6 +15,12 @@ set source_width [expr {[$source_master getWidth] / double($dbu)}]
 set source_height [expr {[$source_master getHeight] / double($dbu)}]
 set output_width [expr {[$output_master getWidth] / double($dbu)}]
 set output_height [expr {[$output_master getHeight] / double($dbu)}]
+
+# Pin channels share the width that the banks leave. The shared channel
+# serves two banks' pins, and the west and east channels one each.
+set free_width [expr {$die_width - 2 * $source_width - 2 * $output_width}]
+set west_channel [expr {0.3 * $free_width}]
+set shared_channel [expr {0.4 * $free_width}]
 
 # Columns, west to east: source R0, source MY, output R0, output MY
 set columns [list [on_site $west_channel]]
