@@ -9,8 +9,14 @@ OPENROAD ?= openroad -exit -no_init -no_splash
 PNR_DIR := flow/openroad
 PARTITIONS := lme_lane lme_fitter
 
+# Levels whose routed database goes through the timing ECO before the final
+# stage. None does yet, because the ECO's detailed route routed every net
+# again over its old wires.
+ECO_LEVELS :=
+ROUTED_ODB = $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
+
 # Every stage reads the level and its files from the environment
-PNR_ENV = LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC)
+PNR_ENV = LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) ROUTED_ODB=$(ROUTED_ODB)
 PNR_RUN = mkdir -p $(BUILD) && $(PNR_ENV) $(OPENROAD)
 level_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) \
   NETLIST=$(BUILD_ROOT)/$(1)/1_synth.v SDC=constraints/$(1).func.sdc
@@ -57,7 +63,10 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(PNR_DIR)/global_route.tcl
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(PNR_DIR)/detail_route.tcl
 	$(PNR_RUN) -log $(BUILD)/5_2_route.log $(PNR_DIR)/detail_route.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(PNR_DIR)/final.tcl $(PNR_DIR)/picture.py
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(PNR_DIR)/eco.tcl
+	$(PNR_RUN) -log $(BUILD)/5_3_eco.log $(PNR_DIR)/eco.tcl
+
+$(BUILD)/6_final.odb: $(ROUTED_ODB) $(PNR_DIR)/final.tcl $(PNR_DIR)/picture.py
 	$(PNR_RUN) -log $(BUILD)/6_final.log $(PNR_DIR)/final.tcl
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -85,7 +94,7 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/6_final.odb $(PNR_DIR)/abstract.tcl
 	mkdir -p $(BUILD)/abstract
 	$(foreach corner,$(ABSTRACT_CORNERS),$(PNR_ENV) CORNERS=$(corner) $(OPENROAD) -log $(BUILD)/abstract/$(corner).log $(PNR_DIR)/abstract.tcl &&) true
 
-.PHONY: floorplan scan pdn global_place place cts global_route route final gds abstract check-floorplan ci-place
+.PHONY: floorplan scan pdn global_place place cts global_route route eco final gds abstract check-floorplan ci-place
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan: $(BUILD)/2_2_scan.odb
 pdn: $(BUILD)/2_3_pdn.odb
@@ -94,6 +103,7 @@ place: $(BUILD)/3_2_place.odb
 cts: $(BUILD)/4_1_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 abstract: $(BUILD)/abstract/$(LEVEL).lef

@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/5_2_route.odb
+# Read the routed database, or the top's ECO database
+read_db [expr {[info exists ::env(ROUTED_ODB)] ? $::env(ROUTED_ODB) : "$build/5_2_route.odb"}]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

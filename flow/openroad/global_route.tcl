@@ -34,7 +34,8 @@ if {$route_repair} {
 
   # Repair setup and hold at SS and FF on the routed wires
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -verbose
+  # Leave the level's setup margin, which covers what detailed routing loses
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   # Stop hold repair at the level's buffer limit and keep the database, so that
   # a first pass reaches routing and reports what is left
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {

@@ -38,6 +38,10 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 50
 
+# Setup margin in ps for repair on the global routes. The fitter lost 6 ps
+# from its global routes to its extracted wires and missed by 5.8 ps.
+set setup_margin 15
+
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone
 set hold_margin 10

@@ -38,6 +38,9 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 50
 
+# Setup margin in ps for repair on the global routes
+set setup_margin 0
+
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone
 set hold_margin 10

@@ -1,0 +1,62 @@
+Outline at RTL freeze
+=====================
+
+The last RTL change made the assertions wait for a reset of eight cycles in a
+row. In signoff-top-1 the gate-level run ``both_resets`` stopped on the
+synthesized netlist with::
+
+   fails from seed1: %Error: lme_lane_output.sv:104: Assertion failed in
+   basenji_lme_tb.dut.u_u_lane0.u_output: output grant while another is pending
+
+The top's reset pipelines have no reset of their own, so from a random start
+they pulsed lane 0's reset low for a cycle before the bench's reset arrived.
+That pulse armed the lane's checks while its state was still random. The
+pipelines can pulse a reset for at most four cycles, and the specified
+minimum is 16, so eight cycles in a row tell a pulse from a reset. The change
+touches only the checks, whose logic synthesis removes. With it, the top's
+gate-level check passes all 24 runs (scratch run gatesim-top-2, synthesized
+netlist of the frozen RTL), ``both_resets`` passes from eight random starts
+in Verilator on the RTL, and ``make bench`` passes its 12 runs.
+
+Partition sizes
+---------------
+
+The outline follows from the synthesized netlists of the frozen RTL and the
+cell areas of the partitions' routed runs (route-lane-2 and route-fitter-3),
+at 54% of each partition's core less its macros.
+
+=========  ==================  ==============================================
+Level      54% outline (um)    Built (um)
+=========  ==================  ==============================================
+Fitter     119.124 x 104.76    119.124 x 104.76
+Lane       71.010 x 104.76     86.022 x 104.76, the narrowest that routes
+Strip      493.1 x 107         562.194 x 107 (5.25:1)
+=========  ==================  ==============================================
+
+The lane's horizontal wires can cross it only in the band between its two
+macro rows, because the banks block M1 to M4 and M5 runs north and south.
+At 71 um its pin channels are 6.9 um wide and most of its logic has to sit
+along them, away from the band. Each width was placed in a scratch run
+(three threads) and judged by the placement stage's global route:
+
+=============================================  ===========  ========
+Lane trial                                     Route usage  Overflow
+=============================================  ===========  ========
+71.010 um, pin channels open to placement      49.9%        8,949
+71.010 um, far ends of the channels held free  42.8%        1,441
+80.028 um, far ends held free                  33.6%        111
+86.022 um, far ends held free                  29.8%        0
+=============================================  ===========  ========
+
+At 71 um most of the overflow lies over the source banks, on layers with no
+capacity there, where nets from the west channel cross to the banks' other
+pins. The build uses 86.022 um, where the lane's utilization is about 37%
+against the specification's 54%, and signoff/pending keeps that miss. A
+third arrangement, with the banks in columns at the lane's ends and the
+logic in a full-height band between them, was not tried.
+
+The strip holds the west region (21 um), the fitter, four lanes, four
+channels of 11.988 um and an east region of 30 um. The east region grew from
+21 um because the output unit (917 um2 of cells in route-top-2) had spilled
+into channel 3, which put its tag queue about 110 um from the logic that pops
+it. The strip is 5.25:1 against the requirements' 5:1.
