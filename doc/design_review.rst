@@ -106,16 +106,18 @@ Plan review
        lane, and the band had fewer M4 tracks than the 260 nets crossing it.
      - medium
      - The lane is 96 by 104 um with a 20 um band.
-     - Lane floorplan and placement at 54% with the congestion estimate
-       (runs record of the first lane placement).
+     - Lane placements at 71, 80 and 86 um (runs record Outline at RTL
+       freeze): at 54% (71 um) the band overflows, so the lane is 86.022 um
+       and its utilization stays open in signoff/pending.
    * - 12
      - The region widths summed to 527 um in a 525 um strip, and the
        fitter's free area left 0.117 um2 a cell at 54%.
      - medium
      - The fitter is 61 um wide and the outline about 535 by 107 um, fixed
        at RTL freeze.
-     - Outline from the synthesized areas at RTL freeze and the floorplan
-       check script.
+     - Outline at RTL freeze (runs record of that name): the fitter is
+       119.124 um at 54% and the strip 562.194 by 107 um, checked by the
+       floorplan check script and the utilization check.
    * - 13
      - Lane 2's ingest ports are driven across lane 1, so a budget taken
        from an adjacent lane fails lane 2 in flat timing.

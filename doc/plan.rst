@@ -298,19 +298,26 @@ from the pins. Scan chains hold at most 500 flops, each inside one partition
 Floorplan
 ---------
 
-The die is a 5:1 strip between the camera pipeline (north) and the
-eye-tracking DSP (south), sized from 54% utilization in the partitions and
-never grown. From west to east:
+The die is a strip between the camera pipeline (north) and the eye-tracking
+DSP (south). Its outline was set at RTL freeze and is never grown. It is
+562.194 by 107 um (5.25:1). From west to east:
 
 ================  ==========  =============================================
 Region            Width (um)  Contents
 ================  ==========  =============================================
-West region       20          port registers, ingest, register port, resets
-Fitter            61          two SRAMs in one row, pins facing out
-Channel 0         at most 12  ingest and parameter stages
-Lane 0 to lane 3  96 each     channels 1 to 3 between them
-East region       20          last merge stage, output, port registers
+West region       21          port registers, ingest, register port, resets
+Fitter            119.124     two SRAMs in one row, pins facing out
+Channel 0         11.988      ingest and parameter stages
+Lane 0 to lane 3  86.022      each, with channels 1 to 3 (11.988) between
+East region       30          last merge stage, output FIFO and tag queue,
+                              port registers
 ================  ==========  =============================================
+
+The fitter is sized for 54% utilization of its core less its macros. The
+lane is wider than its 54% width of 71.0 um, because at that width its
+placement does not route: its horizontal wires can cross it only in the band
+between its macro rows. It is the narrowest width whose placement routed
+without overflow, at about 37%.
 
 The ingest bus, output chain and parameter bus run east and west on M6 over
 the partitions. Counting clock edges from the one that loads the west port
@@ -322,7 +329,7 @@ channel 3 at edge 3 and the east port register at edge 4. Under an output
 stall the bound ends at the skid register or the FIFO behind the east port
 register, where the beat waits.
 
-Each lane is about 96 by 104 um, with its eight macros in a north and a south
+Each lane is 86.022 by 104.76 um, with its eight macros in a north and a south
 row and the datapath in a 20 um band between them. The partitions route on
 M1 to M5, the top on M6 and M7 over them, with its power mesh on M8 and M9.
 The 3% static drop is shared as 2% for the top and 1% for each partition.

@@ -276,6 +276,78 @@ markers are in their records.
      - -
      - 2,883
      - top_route
+   * - place-lane-71a
+     - lme_lane
+     - placement, scratch (71.010 um, channels open)
+     - +65.3
+     - 0
+     - -
+     - 8,949 (placement GR)
+     - 1,784
+     - outline_freeze
+   * - place-lane-71b
+     - lme_lane
+     - placement, scratch (71.010 um, channel ends held free)
+     - +96.7
+     - 0
+     - -
+     - 1,441 (placement GR)
+     - 1,778
+     - outline_freeze
+   * - place-lane-80
+     - lme_lane
+     - placement, scratch (80.028 um)
+     - +82.9
+     - 0
+     - -
+     - 111 (placement GR)
+     - 1,781
+     - outline_freeze
+   * - route-lane-3
+     - lme_lane
+     - GDS and views (86.022 um)
+     - +55.2 (flow extraction)
+     - 0
+     - +7.5 FF
+     - 0
+     - 1,857
+     - outline_freeze
+   * - route-fitter-4
+     - lme_fitter
+     - GDS and views (119.124 um)
+     - -5.8 (flow extraction)
+     - -12.9
+     - +4.4 FF
+     - 0
+     - 6,315
+     - outline_freeze
+   * - route-fitter-5
+     - lme_fitter
+     - GDS and views, from global route with a 15 ps setup margin
+     - +14.0 (flow extraction)
+     - 0
+     - +4.6 FF
+     - 0
+     - 6,315
+     - outline_freeze
+   * - signoff-lane-4
+     - lme_lane
+     - sign-off, whole, recorded, FAIL (ir, clocks)
+     - +55.2 (setup_slack)
+     - 0
+     - +7.5
+     - -
+     - 1,857
+     - outline_freeze
+   * - signoff-fitter-4
+     - lme_fitter
+     - sign-off, whole, recorded, PASS
+     - +14.0 (setup_slack)
+     - 0
+     - +4.6
+     - -
+     - 6,315
+     - outline_freeze
 
 Records
 -------
@@ -290,4 +362,5 @@ Records
    top_clock_tree
    partition_rebuild
    top_route
+   outline_freeze
    mutants

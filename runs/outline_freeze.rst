@@ -60,3 +60,36 @@ channels of 11.988 um and an east region of 30 um. The east region grew from
 21 um because the output unit (917 um2 of cells in route-top-2) had spilled
 into channel 3, which put its tag queue about 110 um from the logic that pops
 it. The strip is 5.25:1 against the requirements' 5:1.
+
+Partition runs
+--------------
+
+Both partitions were rebuilt at the new sizes. The fitter's first routed run
+(route-fitter-4) read +0.3 ps at SS on its global routes and missed by 5.8 ps
+once extracted, on the solve's clamp paths::
+
+   Corner ss: setup worst slack -5.8 ps, total -12.9 ps; hold worst slack 18.5 ps, total 0.0 ps
+
+Repair on the global routes now leaves a setup margin that each level sets,
+15 ps in the fitter, and the rerun from global routing (route-fitter-5) read
++14.0 ps. Its sign-off (signoff-fitter-4) passes, at 54.0% utilization.
+
+The lane's sign-off (signoff-lane-4) fails two checks that the 96 um lane
+passed::
+
+   fail drop/VDD: 1.04 % (at most 1), 7.28 mV at clkbuf_leaf_31_clk_regs (35.1, 62.1)
+   fail slew/func/TT: 62.315 ps (at most 60), out_data[125]_reg/CLK; 4 of 2101 pins over
+
+The lane's 55.8 mW now comes from 10% less area, and its M1 and M2 rails
+reach 2.7 um to the nearest M5 strap. The worst leaf nets of its tree span
+the 50 um clusters that the tree builder allows.
+
+==========================  ==============  ================  ===============
+Figure                      signoff-lane-3  signoff-lane-4    signoff-fitter-4
+==========================  ==============  ================  ===============
+Width (um)                  96.012          86.022            119.124
+Utilization (own check)     30.9%           36.8%             54.0%
+Setup / hold (ps)           +63.9 / +4.4    +55.2 / +7.5      +14.0 / +4.6
+IR drop, worst rail         0.74%           1.04%             0.35%
+Clock slew at TT            under 60 ps     62.3 ps           45.8 ps
+==========================  ==============  ================  ===============

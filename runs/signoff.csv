@@ -14,28 +14,28 @@ basenji_lme,synth_cells,10481
 basenji_lme,timed_endpoints,21230
 basenji_lme,wire_length_um,411189
 lme_fitter,bench_cycles_per_tile,256
-lme_fitter,cell_area_um2,6311.33
-lme_fitter,core_area_um2,12972.3
-lme_fitter,die_area_um2,13039.5
+lme_fitter,cell_area_um2,6315.3
+lme_fitter,core_area_um2,12415.1
+lme_fitter,die_area_um2,12479.4
 lme_fitter,excepted_endpoints,0
 lme_fitter,exceptions,4
-lme_fitter,hold_slack_ns,0.005413
+lme_fitter,hold_slack_ns,0.004589
 lme_fitter,period_ns,1
-lme_fitter,power_mw,14.0926
-lme_fitter,setup_slack_ns,0.026405
-lme_fitter,synth_cells,44528
+lme_fitter,power_mw,14.1094
+lme_fitter,setup_slack_ns,0.014049
+lme_fitter,synth_cells,44539
 lme_fitter,timed_endpoints,21196
-lme_fitter,wire_length_um,229110
+lme_fitter,wire_length_um,240798
 lme_lane,bench_cycles_per_tile,256
-lme_lane,cell_area_um2,1881.37
-lme_lane,core_area_um2,10006.4
-lme_lane,die_area_um2,10058.2
+lme_lane,cell_area_um2,1857.2
+lme_lane,core_area_um2,8965.21
+lme_lane,die_area_um2,9011.66
 lme_lane,excepted_endpoints,0
 lme_lane,exceptions,4
-lme_lane,hold_slack_ns,0.00439
+lme_lane,hold_slack_ns,0.007485
 lme_lane,period_ns,1
-lme_lane,power_mw,55.8269
-lme_lane,setup_slack_ns,0.063853
-lme_lane,synth_cells,11362
+lme_lane,power_mw,55.8311
+lme_lane,setup_slack_ns,0.055172
+lme_lane,synth_cells,11418
 lme_lane,timed_endpoints,9672
-lme_lane,wire_length_um,103119
+lme_lane,wire_length_um,101832
