@@ -20,6 +20,8 @@ set macro_halo {1.08 0.54}
 
 # Power grid
 set grid_script partition_grid.tcl
+# M5 strap pitch in um
+set strap_pitch 5.4
 
 # Rough placement that orders the scan chains
 set rough_place_args {}

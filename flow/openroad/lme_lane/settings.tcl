@@ -20,6 +20,8 @@ set macro_halo {1.08 0.54}
 
 # Power grid
 set grid_script partition_grid.tcl
+# M5 strap pitch in um, halved in the lane for its IR drop
+set strap_pitch 2.7
 
 # Rough placement that orders the scan chains
 set rough_place_args {}
@@ -36,7 +38,7 @@ set chain_limit 500
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
-set cts_cluster_diameter 50
+set cts_cluster_diameter 30
 
 # Setup margin in ps for repair on the global routes
 set setup_margin 0
