@@ -27,15 +27,15 @@ lme_fitter,synth_cells,44539
 lme_fitter,timed_endpoints,21196
 lme_fitter,wire_length_um,240798
 lme_lane,bench_cycles_per_tile,256
-lme_lane,cell_area_um2,1857.2
+lme_lane,cell_area_um2,1887.59
 lme_lane,core_area_um2,8965.21
 lme_lane,die_area_um2,9011.66
 lme_lane,excepted_endpoints,0
 lme_lane,exceptions,4
-lme_lane,hold_slack_ns,0.007485
+lme_lane,hold_slack_ns,0.005707
 lme_lane,period_ns,1
-lme_lane,power_mw,55.8311
-lme_lane,setup_slack_ns,0.055172
+lme_lane,power_mw,55.8918
+lme_lane,setup_slack_ns,0.051143
 lme_lane,synth_cells,11418
 lme_lane,timed_endpoints,9672
-lme_lane,wire_length_um,101832
+lme_lane,wire_length_um,103879
