@@ -8,12 +8,13 @@ estimate. The figure in brackets is the same database timed on its global
 routes. Hold is not repaired or judged before the clock tree. Routed figures
 come from the flow's own extraction, and sign-off rows from the sign-off
 command's report (setup_slack and hold_slack over both corners). The
-DRC column counts the router's own markers, and the sign-off runs' deck
-markers are in their records.
+DRC column counts the router's own markers at the end of detailed routing,
+and a dash means that the run did not route or that the table did not keep
+the count. The sign-off runs' deck markers are in their records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 16 14 12 8 8 10 10
+   :widths: 14 12 16 14 12 8 8 6 10 10
 
    * - Run
      - Level
@@ -22,6 +23,7 @@ markers are in their records.
      - TNS SS (ps)
      - Hold
      - Overflow
+     - DRC
      - Cell area (um2)
      - Record
    * - synth-1
@@ -31,6 +33,7 @@ markers are in their records.
      -
      -
      -
+     - -
      - lane 5,365, top 1,780
      - sizing
    * - place-lane-1
@@ -40,6 +43,7 @@ markers are in their records.
      - 0
      - not run
      - 0
+     - -
      - 1,696
      -
    * - place-fitter-1
@@ -49,6 +53,7 @@ markers are in their records.
      - 0
      - not run
      - 0
+     - -
      - 6,430
      - fitter_outline
    * - place-top-1
@@ -58,6 +63,7 @@ markers are in their records.
      - -584.2
      - not run
      - 25,095
+     - -
      - 2,428
      - top_placement
    * - function-1
@@ -67,6 +73,7 @@ markers are in their records.
      -
      -
      -
+     - -
      -
      - mutants
    * - ci-1
@@ -76,6 +83,7 @@ markers are in their records.
      -
      -
      -
+     - -
      -
      - mutants
    * - function-3
@@ -85,6 +93,7 @@ markers are in their records.
      -
      -
      -
+     - -
      -
      - mutants
    * - place-lane-2
@@ -94,6 +103,7 @@ markers are in their records.
      - 0
      - not run
      - 0
+     - -
      - 1,756
      -
    * - place-fitter-2
@@ -103,6 +113,7 @@ markers are in their records.
      - 0 (-21.2 routed)
      - not run
      - 0
+     - -
      - 6,128
      - fitter_outline
    * - place-top-2
@@ -112,6 +123,7 @@ markers are in their records.
      - 0 (-5.7 routed)
      - not run
      - 15,352
+     - -
      - 2,429
      - top_placement
    * - place-top-3
@@ -121,6 +133,7 @@ markers are in their records.
      - -219.4 (-11,128.7 routed)
      - not run
      - 10,914
+     - -
      - 2,411
      - top_placement
    * - place-top-4
@@ -130,6 +143,7 @@ markers are in their records.
      - 0 (-2.1 routed)
      - not run
      - 13,297
+     - -
      - 2,599
      - top_channels
    * - place-top-5
@@ -139,6 +153,7 @@ markers are in their records.
      - 0 (-42.0 routed)
      - not run
      - 12,851
+     - -
      - 2,608
      - top_channels
    * - place-top-6
@@ -148,6 +163,7 @@ markers are in their records.
      - -3,732.6 (0 routed)
      - not run
      - 3,401
+     - -
      - 2,618
      - top_channels
    * - route-lane-1
@@ -157,6 +173,7 @@ markers are in their records.
      - 0
      - +7.3 SS, +6.4 FF
      - 0
+     - -
      - 1,945
      - partition_routing
    * - route-fitter-1
@@ -166,6 +183,7 @@ markers are in their records.
      - 0
      - +13.2 SS, +5.6 FF
      - 0
+     - -
      - 6,339
      - partition_routing
    * - signoff-lane-1
@@ -174,6 +192,7 @@ markers are in their records.
      - +26.1 (setup_slack)
      - 0
      - +6.4
+     - -
      - -
      - 1,945
      - partition_routing
@@ -184,6 +203,7 @@ markers are in their records.
      - 0
      - +3.7
      - -
+     - -
      - 6,339
      - partition_routing
    * - signoff-lane-2
@@ -192,6 +212,7 @@ markers are in their records.
      - +26.1 (setup_slack)
      - 0
      - +6.4
+     - -
      - -
      - 1,945
      - partition_routing
@@ -202,6 +223,7 @@ markers are in their records.
      - -5,559.9 (0 routed)
      - not run
      - 2,879
+     - -
      - 2,599
      - top_channels
    * - signoff-fitter-2
@@ -210,6 +232,7 @@ markers are in their records.
      - +4.5 (setup_slack)
      - 0
      - +3.7
+     - -
      - -
      - 6,339
      - partition_routing
@@ -220,6 +243,7 @@ markers are in their records.
      - -3,952.1 at the tree
      - +7.5 FF at the tree
      - 521 (M6)
+     - -
      - not measured
      - top_clock_tree
    * - route-lane-2
@@ -229,6 +253,7 @@ markers are in their records.
      - 0
      - +4.4 FF
      - 0
+     - -
      - 1,881
      - partition_rebuild
    * - route-fitter-2
@@ -238,6 +263,7 @@ markers are in their records.
      - 0
      - +5.4 FF
      - 0
+     - -
      - 6,311
      - partition_rebuild
    * - signoff-lane-3
@@ -246,6 +272,7 @@ markers are in their records.
      - +63.9 (setup_slack)
      - 0
      - +4.4
+     - -
      - -
      - 1,881
      - partition_rebuild
@@ -256,6 +283,7 @@ markers are in their records.
      - 0
      - +5.4
      - -
+     - -
      - 6,311
      - partition_rebuild
    * - route-top-2
@@ -265,6 +293,7 @@ markers are in their records.
      - -372.5
      - -113.2 FF
      - 3,568 (GR)
+     - -
      - 2,883
      - top_route
    * - signoff-top-1
@@ -273,6 +302,7 @@ markers are in their records.
      - -110.8 (setup_slack)
      - -412.6 (flat)
      - -113.2
+     - -
      - -
      - 2,883
      - top_route
@@ -283,6 +313,7 @@ markers are in their records.
      - 0
      - -
      - 8,949 (placement GR)
+     - -
      - 1,784
      - outline_freeze
    * - place-lane-71b
@@ -292,6 +323,7 @@ markers are in their records.
      - 0
      - -
      - 1,441 (placement GR)
+     - -
      - 1,778
      - outline_freeze
    * - place-lane-80
@@ -301,6 +333,7 @@ markers are in their records.
      - 0
      - -
      - 111 (placement GR)
+     - -
      - 1,781
      - outline_freeze
    * - route-lane-3
@@ -310,6 +343,7 @@ markers are in their records.
      - 0
      - +7.5 FF
      - 0
+     - -
      - 1,857
      - outline_freeze
    * - route-fitter-4
@@ -319,6 +353,7 @@ markers are in their records.
      - -12.9
      - +4.4 FF
      - 0
+     - -
      - 6,315
      - outline_freeze
    * - route-fitter-5
@@ -328,6 +363,7 @@ markers are in their records.
      - 0
      - +4.6 FF
      - 0
+     - -
      - 6,315
      - outline_freeze
    * - signoff-lane-4
@@ -336,6 +372,7 @@ markers are in their records.
      - +55.2 (setup_slack)
      - 0
      - +7.5
+     - -
      - -
      - 1,857
      - outline_freeze
@@ -346,8 +383,99 @@ markers are in their records.
      - 0
      - +4.6
      - -
+     - -
      - 6,315
      - outline_freeze
+   * - route-lane-4
+     - lme_lane
+     - GDS and views, 2.7 um straps, 30 um leaf clusters
+     - +51.1 (flow extraction)
+     - 0
+     - +5.7 FF
+     - 0
+     - 0
+     - 1,888
+     - frozen_rebuild
+   * - signoff-lane-5
+     - lme_lane
+     - sign-off, whole, recorded, FAIL (electrical, and two pending rows to remove)
+     - +51.1 (setup_slack)
+     - 0
+     - +5.7
+     - -
+     - -
+     - 1,888
+     - frozen_rebuild
+   * - route-fitter-6
+     - lme_fitter
+     - GDS and views, same inputs as route-fitter-5
+     - +14.0 (flow extraction)
+     - 0
+     - +4.6 FF
+     - 0
+     - 0
+     - 6,315
+     - frozen_rebuild
+   * - signoff-fitter-5
+     - lme_fitter
+     - sign-off, whole, recorded, PASS
+     - +14.0 (setup_slack)
+     - 0
+     - +4.6
+     - -
+     - -
+     - 6,315
+     - frozen_rebuild
+   * - route-top-3
+     - basenji_lme
+     - GDS, no repair on global routes
+     - +10.2 (flow extraction)
+     - 0
+     - -70.6 FF
+     - 2,827 (GR)
+     - 0
+     - 2,863
+     - frozen_rebuild
+   * - signoff-top-2
+     - basenji_lme
+     - sign-off, whole, not recorded, FAIL
+     - +0.7 (setup_slack)
+     - 0
+     - -70.6
+     - -
+     - -
+     - 2,863
+     - frozen_rebuild
+   * - route-top-4
+     - basenji_lme
+     - GDS, repair on global routes with bounded reroutes
+     - -3.1 (flow extraction)
+     - -3.1
+     - -16.4 SS, -13.3 FF
+     - 2,827 (GR)
+     - 0
+     - 2,923
+     - frozen_rebuild
+   * - signoff-lane-6
+     - lme_lane
+     - sign-off, whole, recorded, OPEN (electrical)
+     - +51.1 (setup_slack)
+     - 0
+     - +5.7
+     - -
+     - -
+     - 1,888
+     - frozen_rebuild
+   * - signoff-top-3
+     - basenji_lme
+     - sign-off, whole, recorded, OPEN (ir, slack, clocks, electrical)
+     - -15.7 (setup_slack)
+     - -22.9
+     - -13.3
+     - -
+     - 0
+     - 2,923
+     - frozen_rebuild
 
 Records
 -------
@@ -363,4 +491,5 @@ Records
    partition_rebuild
    top_route
    outline_freeze
+   frozen_rebuild
    mutants

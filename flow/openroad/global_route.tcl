@@ -24,13 +24,18 @@ set route_overflow unknown
 regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> route_overflow
 estimate_parasitics -global_routing
 
-# Repair on the routed wires where the level allows it
+# Repair on the routed wires where the level allows it. A level can bound the
+# rip-up rounds of each incremental reroute, which otherwise start from the
+# whole grid's overflow.
+if {![info exists incremental_route_args]} {
+  set incremental_route_args {}
+}
 if {$route_repair} {
   # Repair slew and capacitance on the routed wires
   repair_design
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
-  global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
+  global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt
 
   # Repair setup and hold at SS and FF on the routed wires
   estimate_parasitics -global_routing
@@ -43,7 +48,7 @@ if {$route_repair} {
   }
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
-  global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion.rpt
+  global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt
   check_placement
 }
 

@@ -48,7 +48,7 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 
 # Setup margin in ps for repair on the global routes
-set setup_margin 0
+set setup_margin 10
 
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone
@@ -64,11 +64,11 @@ set route_adjustment 0.25
 set route_iterations 20
 set upper_route_adjustment 0.10
 
-# No repair on the global routes. The global router rates M6 over the
-# partitions at about half its tracks, so the rerouting after each repair
-# ran for over half an hour on the bus rows. The tree stage meets timing,
-# and the routed database is judged by extraction.
-set route_repair 0
+# Repair on the global routes, with three rip-up rounds in each incremental
+# reroute. The global router rates M6 over the partitions at about half its
+# tracks, so unbounded reroutes ran for over half an hour on the bus rows.
+set route_repair 1
+set incremental_route_args {-congestion_iterations 3 -allow_congestion}
 
 # Channel of each bus stage, 0 to 3 from west to east
 set stage_channels {
