@@ -98,9 +98,11 @@ Plan review
      - high
      - ``clk`` runs to the middle of the strip and splits there into a
        balanced tree with at most 30 ps from tap to tap.
-     - The top's clock tree stage (route-top-1: 27.4 ps from tap to tap at
-       SS and 39.6 ps at FF on placement wires, so FF still misses) and the
-       tap skew check at SS and FF on the routed top (not run yet).
+     - The top's clock tree stage (route-top-4: 19.8 ps at SS and 11.5 ps at
+       FF on estimated wires) and the tap skew check on the routed top
+       (signoff-top-3: 43.5 ps at SS and 44.3 ps at FF, open in
+       signoff/pending). The port registers are within 35.6 ps of their
+       mean in the sign-off clocks check.
    * - 11
      - Two macro rows with halos and a 17 um band needed 101 um in a 100 um
        lane, and the band had fewer M4 tracks than the 260 nets crossing it.
@@ -125,7 +127,9 @@ Plan review
      - The lane budget takes its maximum input delay from lane 2 and its
        minimum from the adjacent lanes.
      - The port budget table of the integration notes; flat timing at SS and
-       FF with all four lanes (not run yet: it needs routed levels).
+       FF with all four lanes on signoff-top-3. Every lane ingest crossing
+       meets setup and hold; lane 2's grant input misses hold by 20.0 ps at
+       FF, open in signoff/pending.
 
 Second review
 -------------

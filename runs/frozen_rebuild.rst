@@ -128,6 +128,38 @@ and M7 straps, which are the only path from the mesh to the partitions' M5
 pins, was not settled.
 
 
+Flat timing and tap skew
+------------------------
+
+The project's own checks ran on the sign-off views of signoff-top-3,
+signoff-lane-6 and signoff-fitter-5. Flat timing links 118,733 leaf cells
+with all four lane instances::
+
+   setup           -35.2        -79.1  violated      (func, SS)
+   hold            -20.0        -50.7  violated      (func and shift, FF)
+   u_lane2  into    hold        -20.0  u_merge_stage3.lane_grant_reg/QN to u_lane2/u_output.out_grant_q_reg/D
+
+The setup miss is the top's own ``s_axis_tvalid`` path, and the hold miss is
+the lane 2 grant that the top's sign-off also reports. Every other crossing
+of the four lanes meets setup and hold. The routed tree misses the 30 ps
+tap-to-tap bound, with the channel 3 tap earlier than the others at both
+corners:
+
+=================  =========  =========
+Tap output, late   SS (ps)    FF (ps)
+=================  =========  =========
+west               465.3      312.1
+channel 1          467.2      302.1
+channel 3          423.8      267.9
+tap-to-tap skew    43.5       44.3
+=================  =========  =========
+
+The tree stage balanced the taps on estimated wires within 19.8 ps at SS and
+11.5 ps at FF. The routed trunk and branches on M6 and M7 differ from that
+estimate, and the difference is the same in ps at both corners, which points
+to wire rather than cells. The port registers stay within 35.6 ps of their
+mean, inside the 50 ps window.
+
 Timing ECO on the routed lane
 -----------------------------
 
