@@ -71,8 +71,8 @@ validate:
 	done
 
 # The top's mutants are drawn over every module, the partitions' among them
-FUNCTION_CHECKS := lock,design,bench
-FUNCTION_CHECKS_basenji_lme := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage
+FUNCTION_CHECKS_basenji_lme := lock,design,bench,coverage,mutants
 
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(or $(FUNCTION_CHECKS_$*),$(FUNCTION_CHECKS)) -j $(SIGNOFF_JOBS)

@@ -157,7 +157,11 @@ tap-to-tap skew    43.5       44.3
 The tree stage balanced the taps on estimated wires within 19.8 ps at SS and
 11.5 ps at FF. The routed trunk and branches on M6 and M7 differ from that
 estimate, and the difference is the same in ps at both corners, which points
-to wire rather than cells. The port registers stay within 35.6 ps of their
+to wire rather than cells. The split buffer drives the first buffer of all
+six branches through one net with a half-perimeter of 203.8 um, and each
+branch then has one hop of about 99 um, so a branch's arrival depends on
+where the router laid those two nets. The arrival at each branch's first
+buffer was not measured. The port registers stay within 35.6 ps of their
 mean, inside the 50 ps window.
 
 Timing ECO on the routed lane
