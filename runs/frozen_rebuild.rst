@@ -128,6 +128,17 @@ and M7 straps, which are the only path from the mesh to the partitions' M5
 pins, was not settled.
 
 
+A trial from the same tree database (route-top-5, in a scratch folder) raised the margins on the global routes to 30 ps for setup and
+25 ps for hold, to cover what detailed routing lost in route-top-4. Setup
+repair found nothing to do, but hold repair found most of the top under the
+new margin::
+
+   [INFO RSZ-0046] Found 4922 endpoints with hold violations.
+
+Thousands of hold buffers would have added to the M6 overflow that causes
+the detours, so the trial was stopped before detailed routing and the
+settings stay as in route-top-4.
+
 Flat timing and tap skew
 ------------------------
 

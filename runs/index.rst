@@ -476,6 +476,16 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,923
      - frozen_rebuild
+   * - route-top-5
+     - basenji_lme
+     - global routing, scratch, 30 ps setup and 25 ps hold margins, stopped in hold repair
+     - -
+     - -
+     - 4,922 endpoints under the margin
+     - 2,827 (GR)
+     - -
+     - -
+     - frozen_rebuild
 
 Records
 -------
