@@ -127,9 +127,9 @@ from drawing each partition's whole power at one node or from the top's M6
 and M7 straps, which are the only path from the mesh to the partitions' M5
 pins, was not settled.
 
-
-A trial from the same tree database (route-top-5, in a scratch folder) raised the margins on the global routes to 30 ps for setup and
-25 ps for hold, to cover what detailed routing lost in route-top-4. Setup
+A trial from the same tree database (route-top-5, in a scratch folder)
+raised the margins on the global routes to 30 ps for setup and 25 ps for
+hold, to cover what detailed routing lost in route-top-4. Setup
 repair found nothing to do, but hold repair found most of the top under the
 new margin::
 
