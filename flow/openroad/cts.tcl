@@ -142,7 +142,7 @@ if {[file exists $flow_dir/$level/clock_tree.tcl]} {
 }
 
 # Repair the tree's new loads, then setup and hold at SS and FF
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/4_1_cts.odb
+read_db $::env(CTS_ODB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_test_pins
@@ -32,7 +32,7 @@ if {![info exists incremental_route_args]} {
 }
 if {$route_repair} {
   # Repair slew and capacitance on the routed wires
-  repair_design
+  repair_design -slew_margin $repair_margin -cap_margin $repair_margin
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt
@@ -62,6 +62,26 @@ foreach corner $corners {
     [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
     [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+
+# Clock taps of a level that builds its own tree
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_tap_[a-z]+[0-9]*$} [$inst getName]]} {
+    lappend taps [$inst getName]
+  }
+}
+if {[llength $taps] > 0} {
+  sta::worst_slack_cmd max
+  foreach corner $corners {
+    set times {}
+    foreach tap $taps {
+      set vertex [lindex [[sta::find_pin $tap/Y] vertices] 0]
+      lappend times [dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner]
+    }
+    puts $report [format "Corner %s: tap to tap skew %.1f ps over %d taps" $corner \
+      [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12}] [llength $taps]]
+  }
 }
 puts $report "Global route overflow $route_overflow"
 puts $report "Instances [llength [$block getInsts]]"

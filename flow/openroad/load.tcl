@@ -79,6 +79,12 @@ if {![info exists route_repair]} {
   set route_repair 1
 }
 
+# Slew and capacitance margin in percent for design repair, which a level sets
+# where its routed wires read worse than their estimates
+if {![info exists repair_margin]} {
+  set repair_margin 0
+}
+
 # Free the scan enable and test mode, which the constraints hold constant, so
 # that repair buffers them and the shift paths get hold repair. The stages that
 # check the constraints keep them held.

@@ -21,7 +21,7 @@ foreach blockage [$block getBlockages] {
 # Buffer the ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement -max_displacement $legalize_reach
 check_placement
 

@@ -50,6 +50,10 @@ set cts_cluster_diameter 30
 # Setup margin in ps for repair on the global routes
 set setup_margin 10
 
+# Slew and capacitance margin in percent for design repair, for the bus nets
+# that run 100 um over the partitions
+set repair_margin 10
+
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone
 set hold_margin 10
@@ -57,12 +61,14 @@ set hold_margin 10
 # Hold buffers allowed, in percent of the level's instances
 set hold_buffer_percent 40
 
-# Global route capacity held back for detailed routing, less on M6 and M7
+# Global route capacity held back for detailed routing, none on M6 and M7.
+# The global router already halves M6 over the partitions, where only fat vias
+# would fit, and a further 10% cut its four tracks a gcell to three.
 set route_adjustment 0.25
+set upper_route_adjustment 0.0
 
 # Rip-up rounds of global routing
 set route_iterations 20
-set upper_route_adjustment 0.10
 
 # Repair on the global routes, with three rip-up rounds in each incremental
 # reroute. The global router rates M6 over the partitions at about half its

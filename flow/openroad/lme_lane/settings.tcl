@@ -43,6 +43,11 @@ set cts_cluster_diameter 30
 # Setup margin in ps for repair on the global routes
 set setup_margin 0
 
+# Slew and capacitance margin in percent for design repair. The routed wires
+# of a 53-load net read 5 ps over the slew limit where the global routes read
+# it under.
+set repair_margin 10
+
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone
 set hold_margin 10
