@@ -333,3 +333,33 @@ Each lane is 86.022 by 104.76 um, with its eight macros in a north and a south
 row and the datapath in a 20 um band between them. The partitions route on
 M1 to M5, the top on M6 and M7 over them, with its power mesh on M8 and M9.
 The 3% static drop is shared as 2% for the top and 1% for each partition.
+
+Power grid
+----------
+
+Each partition brings VDD and VSS up to M5 straps, which are also its supply
+pins. The top's M6 straps cross them and carry the current up through M7 and
+M8 to the M9 straps, which the bumps feed. M8 and M9 carry power only, so
+their straps are as dense as their 1 um spacing allows.
+
+=====  =============  ==========  ============================================
+Layer  Width (um)     Pitch (um)  Straps
+=====  =============  ==========  ============================================
+M5     0.12           5.4         the top's own rows, vertical
+M6     0.288          10.8        the whole strip, one VDD and one VSS a pitch
+M6     0.544          1.28        three pairs over the partitions' middle row
+M7     0.544          5.4         the whole strip, vertical
+M8     1.6            5.2         the whole strip
+M9     1.6            5.2         the whole strip, vertical
+=====  =============  ==========  ============================================
+
+The bumps sit on a 40 um grid for each rail, with VSS offset 20 um from VDD in
+both directions. Each bump's 16 um pad feeds every M9 strap of its rail under
+it. The sites are written with the grid and kept in the sign-off
+configuration, and the grid stage stops if the two differ.
+
+The sign-off IR analysis takes each partition's current at the middle row of
+its M5 supply pins. With the top's M6 straps 10.8 um apart, that current
+crossed up to 5 um of M5 strap and a two-cut via on each strap before it
+reached the top's grid. The band of wide M6 straps over that row takes it in
+where it enters.
