@@ -245,11 +245,10 @@ gives each tap, the mean arrival of the top's ungated and gated registers
 under it and each partition's registers.
 
 The branch hops read further apart on their global routes than on the tree
-stage's estimates, so the global route stage measures the taps again after
-repair and puts trunk buffers behind the early tap buffers, the last of which
-drives the tap's net and carries the tap's name. No branch hop is rerouted by
-that step. build/basenji_lme/5_1_grt.balance.rpt gives the taps before and
-after it.
+stage's estimates, so a stage of its own routes the design once, measures the
+taps again and adds delay buffers ahead of the early ones.
+build/basenji_lme/4_2_balance.rpt gives the taps before that step, and
+build/basenji_lme/5_1_grt.rpt the tap to tap skew on the final global routes.
 
 The ingest port registers need extra hold delay at FF, because their budget
 counts from the mean clock arrival and the 5% derates act on about 600 ps of

@@ -15,8 +15,14 @@ PARTITIONS := lme_lane lme_fitter
 ECO_LEVELS :=
 ROUTED_ODB = $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
 
+# A level with its own tap balance on a first global route routes from that
+# stage's database
+BALANCE_SCRIPT = $(wildcard $(PNR_DIR)/$(LEVEL)/route_balance.tcl)
+CTS_ODB = $(if $(BALANCE_SCRIPT),$(BUILD)/4_2_balance.odb,$(BUILD)/4_1_cts.odb)
+
 # Every stage reads the level and its files from the environment
-PNR_ENV = LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) ROUTED_ODB=$(ROUTED_ODB)
+PNR_ENV = LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+  CTS_ODB=$(CTS_ODB) ROUTED_ODB=$(ROUTED_ODB)
 PNR_RUN = mkdir -p $(BUILD) && $(PNR_ENV) $(OPENROAD)
 level_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) \
   NETLIST=$(BUILD_ROOT)/$(1)/1_synth.v SDC=constraints/$(1).func.sdc
@@ -57,7 +63,10 @@ $(BUILD)/3_2_place.odb: $(BUILD)/3_1_global_place.odb $(PNR_DIR)/place.tcl $(PNR
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_2_place.odb $(PNR_DIR)/cts.tcl $(wildcard $(PNR_DIR)/$(LEVEL)/clock_tree.tcl)
 	$(PNR_RUN) -log $(BUILD)/4_1_cts.log $(PNR_DIR)/cts.tcl
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(PNR_DIR)/global_route.tcl $(wildcard $(PNR_DIR)/$(LEVEL)/route_balance.tcl)
+$(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb $(BALANCE_SCRIPT)
+	$(PNR_RUN) -log $(BUILD)/4_2_balance.log $(BALANCE_SCRIPT)
+
+$(BUILD)/5_1_grt.odb: $(CTS_ODB) $(PNR_DIR)/global_route.tcl
 	$(PNR_RUN) -log $(BUILD)/5_1_grt.log $(PNR_DIR)/global_route.tcl
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(PNR_DIR)/detail_route.tcl
@@ -94,13 +103,14 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/6_final.odb $(PNR_DIR)/abstract.tcl
 	mkdir -p $(BUILD)/abstract
 	$(foreach corner,$(ABSTRACT_CORNERS),$(PNR_ENV) CORNERS=$(corner) $(OPENROAD) -log $(BUILD)/abstract/$(corner).log $(PNR_DIR)/abstract.tcl &&) true
 
-.PHONY: floorplan scan pdn global_place place cts global_route route eco final gds abstract check-floorplan ci-place
+.PHONY: floorplan scan pdn global_place place cts balance global_route route eco final gds abstract check-floorplan ci-place
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan: $(BUILD)/2_2_scan.odb
 pdn: $(BUILD)/2_3_pdn.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_2_place.odb
 cts: $(BUILD)/4_1_cts.odb
+balance: $(BUILD)/4_2_balance.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb

@@ -486,6 +486,56 @@ the count. The sign-off runs' deck markers are in their records.
      - -
      - -
      - frozen_rebuild
+   * - route-lane-5
+     - lme_lane
+     - GDS, 10% slew margin in design repair, replaced by route-lane-6
+     - +38.9
+     - 0
+     - +6.6
+     - 0 (GR)
+     - 0
+     - 1,890.8
+     - top_grid_taps
+   * - route-lane-6
+     - lme_lane
+     - GDS, the same inputs rebuilt
+     - +38.6
+     - 0
+     - +6.5
+     - 0 (GR)
+     - 0
+     - 1,889.5
+     - top_grid_taps
+   * - signoff-lane-7, first attempt
+     - lme_lane
+     - sign-off, whole, FAIL (drc and lvs on a GDS left from route-lane-5, a stale pending row)
+     - +38.6 (setup_slack)
+     - 0
+     - +6.5
+     - -
+     - -
+     - 1,889.5
+     - top_grid_taps
+   * - signoff-lane-7
+     - lme_lane
+     - sign-off, whole, recorded, PASS
+     - +38.6 (setup_slack)
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 1,889.5
+     - top_grid_taps
+   * - route-top-6
+     - basenji_lme
+     - GDS, dense upper grid, M6 unadjusted, taps balanced in a stage ahead of global routing
+     - +31.4
+     - 0
+     - +4.5
+     - 0 (GR)
+     - 0
+     - 2,856.6
+     - top_grid_taps
 
 Records
 -------
@@ -502,4 +552,5 @@ Records
    top_route
    outline_freeze
    frozen_rebuild
+   top_grid_taps
    mutants

@@ -1,18 +1,18 @@
 name,figure,value
 basenji_lme,bench_cycles_per_tile,256
-basenji_lme,cell_area_um2,2922.52
+basenji_lme,cell_area_um2,2856.6
 basenji_lme,core_area_um2,59806.2
 basenji_lme,die_area_um2,60154.8
 basenji_lme,excepted_endpoints,960
 basenji_lme,exceptions,16
-basenji_lme,hold_slack_ns,-0.013315
+basenji_lme,hold_slack_ns,-0.008371
 basenji_lme,max_delays_ns,11
 basenji_lme,period_ns,1
-basenji_lme,power_mw,243.445
-basenji_lme,setup_slack_ns,-0.015667
+basenji_lme,power_mw,243.22
+basenji_lme,setup_slack_ns,0.046757
 basenji_lme,synth_cells,10425
 basenji_lme,timed_endpoints,21230
-basenji_lme,wire_length_um,396769
+basenji_lme,wire_length_um,378440
 lme_fitter,bench_cycles_per_tile,256
 lme_fitter,cell_area_um2,6315.3
 lme_fitter,core_area_um2,12415.1
@@ -27,15 +27,15 @@ lme_fitter,synth_cells,44539
 lme_fitter,timed_endpoints,21196
 lme_fitter,wire_length_um,240798
 lme_lane,bench_cycles_per_tile,256
-lme_lane,cell_area_um2,1887.59
+lme_lane,cell_area_um2,1889.5
 lme_lane,core_area_um2,8965.21
 lme_lane,die_area_um2,9011.66
 lme_lane,excepted_endpoints,0
 lme_lane,exceptions,4
-lme_lane,hold_slack_ns,0.005707
+lme_lane,hold_slack_ns,0.006455
 lme_lane,period_ns,1
-lme_lane,power_mw,55.8918
-lme_lane,setup_slack_ns,0.051143
+lme_lane,power_mw,55.892
+lme_lane,setup_slack_ns,0.03859
 lme_lane,synth_cells,11418
 lme_lane,timed_endpoints,9672
-lme_lane,wire_length_um,103879
+lme_lane,wire_length_um,103670

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/4_1_cts.odb
+read_db $::env(CTS_ODB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_test_pins
@@ -50,12 +50,6 @@ if {$route_repair} {
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt
   check_placement
-}
-
-# Balance the taps of a level that builds its own tree, once repair is done
-set balance_script [file join $flow_dir $level route_balance.tcl]
-if {[file exists $balance_script]} {
-  source $balance_script
 }
 
 # Report

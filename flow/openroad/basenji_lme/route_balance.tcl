@@ -1,11 +1,25 @@
-# Top clock taps, balanced on the global routes
+# Top clock taps, balanced on a first global route
 
 # The tree stage balances the taps on placement estimates. The branch hops are
-# about 100 um long, and their global routes read up to 55 ps apart at SS
-# where the estimates read 20. The global route stage therefore measures the
-# taps again once repair is done and lengthens the early ones behind the tap
-# buffer, so that no branch net changes. The last buffer of a chain drives the
-# tap's net and takes the tap's name, and the old tap is renamed.
+# about 100 um long, and their global routes read up to 45 ps apart at SS
+# where the estimates read 20, so this stage routes the design once, measures
+# the taps on those wires and puts delay buffers ahead of the early ones. The
+# global route stage then routes the result from the start.
+source [file join [file dirname [file dirname [file normalize [info script]]]] load.tcl]
+
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+free_test_pins
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_route_layers -]
+set_route_adjustments $route_adjustment
+
+# Route
+pin_access
+global_route -congestion_iterations $route_iterations -allow_congestion
+estimate_parasitics -global_routing
+
 set block [ord::get_db_block]
 set taps {}
 foreach inst [$block getInsts] {
@@ -27,7 +41,7 @@ proc tap_arrivals {taps corner} {
 proc write_tap_report {channel label taps} {
   foreach corner $::corners {
     set times [tap_arrivals $taps $corner]
-    set line [format "%-8s %-3s" $label $corner]
+    set line [format "%-6s %-3s" $label $corner]
     dict for {tap time} $times {
       append line [format " %s %.1f" $tap [expr {$time * 1e12}]]
     }
@@ -38,87 +52,48 @@ proc write_tap_report {channel label taps} {
   }
 }
 
-# Sum of both corners' arrivals by tap
-proc arrival_sums {taps} {
-  set slow [tap_arrivals $taps [lindex $::corners 0]]
-  set fast [tap_arrivals $taps [lindex $::corners 1]]
-  set sums [dict create]
-  foreach tap $taps {
-    dict set sums $tap [expr {[dict get $slow $tap] + [dict get $fast $tap]}]
-  }
-  return $sums
-}
-
-# Put count buffers behind a tap, the last one driving the tap's net
-proc lengthen_tap {tap count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::trunk_buffer]
-  set tap_inst [$block findInst clk_tap_$tap]
-  lassign [$tap_inst getLocation] x y
-  incr ::renamed_taps
-  $tap_inst rename clk_tap_${tap}_$::renamed_taps
-  set output [$tap_inst findITerm Y]
-  set tap_net [$output getNet]
-  $output disconnect
-  set current $output
-  for {set stage 0} {$stage < $count} {incr stage} {
-    incr ::route_chain_count
-    set name [expr {$stage == $count - 1 ? "clk_tap_$tap" : "clk_route_delay_$::route_chain_count"}]
-    set net [odb::dbNet_create $block clk_route_delay_net_$::route_chain_count]
-    $net setSigType CLOCK
-    $current connect $net
-    set inst [odb::dbInst_create $block $master $name]
-    [$inst findITerm A] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set current [$inst findITerm Y]
-  }
-  $current connect $tap_net
-}
-
-estimate_parasitics -global_routing
-set balance_report [open $build/5_1_grt.balance.rpt w]
+set balance_report [open $build/4_2_balance.rpt w]
 write_tap_report $balance_report before $taps
 
-# Two rounds, each rerouting only the new nets and the taps' own nets. The
-# first rounds down with the stage delay from the settings, the second to
-# the nearest buffer with the delay that the first measured.
-set route_chain_count 0
-set renamed_taps 0
-set step [expr {$trunk_step + $trunk_step_fast}]
-for {set round 0} {$round < 2} {incr round} {
-  set sums [arrival_sums $taps]
-  set latest [tcl::mathfunc::max {*}[dict values $sums]]
-  set counts [dict create]
-  foreach tap $taps {
-    set count [expr {($latest - [dict get $sums $tap]) / $step}]
-    set count [expr {$round == 0 ? int($count) : round($count)}]
-    if {$count > 0} {
-      dict set counts $tap $count
-    }
-  }
-  if {[dict size $counts] == 0} {
-    break
-  }
-  global_route -start_incremental
-  dict for {tap count} $counts {
-    lengthen_tap $tap $count
-  }
-  detailed_placement -max_displacement $legalize_reach
-  global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt
-  estimate_parasitics -global_routing
-
-  # Stage delay that this round's buffers gave
-  set after [arrival_sums $taps]
-  set gained 0.0
-  set added 0
-  dict for {tap count} $counts {
-    set gained [expr {$gained + [dict get $after $tap] - [dict get $sums $tap]}]
-    incr added $count
-  }
-  set step [expr {$gained / $added}]
-  utl::info FLW 110 [format "Round %d added %d buffers behind %d taps, %.1f ps a buffer at SS and FF together." \
-    [expr {$round + 1}] $added [dict size $counts] [expr {$step * 1e12}]]
+# Size the chains on the sum of both corners, which splits what is left
+# between them, to the nearest whole buffer
+set slow_times [tap_arrivals $taps [lindex $corners 0]]
+set fast_times [tap_arrivals $taps [lindex $corners 1]]
+set sums [dict create]
+foreach tap $taps {
+  dict set sums $tap [expr {[dict get $slow_times $tap] + [dict get $fast_times $tap]}]
 }
-write_tap_report $balance_report after $taps
+set latest [tcl::mathfunc::max {*}[dict values $sums]]
+set step [expr {$delay_step + $delay_step_fast}]
+set master [[ord::get_db] findMaster $delay_buffer]
+set added 0
+foreach tap $taps {
+  set count [expr {round(([dict get $sums $tap] - $latest) / -$step)}]
+  if {$count <= 0} {
+    continue
+  }
+
+  # Insert the chain ahead of the tap buffer, at its place
+  set iterm [[$block findInst clk_tap_$tap] findITerm A]
+  lassign [[$iterm getInst] getLocation] x y
+  set current [$iterm getNet]
+  $iterm disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    incr added
+    set name clk_route_delay_$added
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $current
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set current $net
+  }
+  $iterm connect $current
+}
+utl::info FLW 110 "Added $added delay buffers to balance the taps on the global routes."
+detailed_placement -max_displacement $legalize_reach
 close $balance_report
+
+write_db $build/4_2_balance.odb

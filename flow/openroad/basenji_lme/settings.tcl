@@ -105,10 +105,5 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 15e-12
 set delay_step_fast 8e-12
 
-# Delay of a trunk buffer that drives another, at SS and FF in seconds, for
-# the taps' balance on the global routes
-set trunk_step 17e-12
-set trunk_step_fast 9e-12
-
 # Reset pins that the test-mode bypass takes to the registers
 set test_reset_ports {rst_n reg_rst_n}
