@@ -536,6 +536,36 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,856.6
      - top_grid_taps
+   * - signoff-top-4
+     - basenji_lme
+     - sign-off, whole, FAIL (ir and record on a stale pending row and stale recorded figures; slack, clocks, electrical open)
+     - +46.8 (setup_slack)
+     - 0
+     - -8.4
+     - -
+     - 0
+     - 2,856.6
+     - top_grid_taps
+   * - signoff-top-5
+     - basenji_lme
+     - sign-off, whole, recorded, OPEN (slack, clocks, electrical), route-top-6 again
+     - +46.8 (setup_slack)
+     - 0
+     - -8.4
+     - -
+     - 0
+     - 2,856.6
+     - top_grid_taps
+   * - route-top-7
+     - basenji_lme
+     - routed, scratch, taps balanced at the end of global routing, not signed off
+     - +11.0
+     - 0
+     - -33.3
+     - 0 (GR)
+     - 0
+     - 2,856.1
+     - top_grid_taps
 
 Records
 -------

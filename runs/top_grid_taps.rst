@@ -107,7 +107,12 @@ reads::
 
 Its verdict was FAIL only because the IR row in signoff/pending no longer
 had a miss under it and runs/signoff.csv still held route-top-4's figures.
-Both are updated, and signoff-top-5 is the same database run again.
+Both are updated, and signoff-top-5, the same database run again, reads::
+
+   SIGNOFF OPEN basenji_lme (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The IR share of the top and the worst partition, which the project's own
+check sums, is 1.49% on VDD and 1.74% on VSS against 3%.
 
 route-top-7 started from route-top-6's tree database with the balance at the
 end of global routing. Its taps read 12.7 ps and 17.5 ps there, but the
