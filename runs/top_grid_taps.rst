@@ -56,11 +56,12 @@ BUFx2 behind the tap could not drive the tap's net. The forms that ran ahead
 of repair in the global route stage stopped the repair that followed with
 EST-0104 (inconsistent parasitics state). The stage of its own measured 48.3
 and 22.7 ps on its first route and added seven buffers, but the global route
-stage then routed the hops differently. The committed form runs after repair,
-keeps every branch hop as routed and puts BUFx12 buffers behind the tap
+stage then routed the hops differently. The last form ran after repair,
+kept every branch hop as routed and put BUFx12 buffers behind the tap
 buffer, the last of them driving the tap's net under the tap's name. Its
 first round measured 36.4 ps a buffer over SS and FF together, against the
-26 ps in the settings, and its second round used that.
+26 ps in its settings, and its second round used that. It broke hold once
+routed (below), so the flow keeps the stage of its own.
 
 Power grid
 ----------
@@ -122,18 +123,18 @@ because the balance ran after hold repair and lengthened channel 2's tap by
 one trunk buffer. It was not signed off, and the flow keeps route-top-6's
 stage.
 
-====================  ==============  ==============  ==============
-Figure                signoff-top-3   signoff-top-4   route-top-7
-====================  ==============  ==============  ==============
-Setup, SS             -15.7 ps        +46.8 ps        +11.0 ps (flow)
-Hold, SS and FF       -13.3 ps        -8.4 ps         -33.3 ps (flow)
-Slew over 0.32 ns     52 pins         23 pins         not run
-Clock slew at TT      83.6 ps         74.5 ps         not run
-Port register skew    35.6 ps         31.2 ps         not run
-IR drop VDD / VSS     7.26% / 7.62%   1.00% / 1.39%   not run
-Cell area (um2)       2,923           2,856.6         2,856.1
-Global route overflow 2,827           0               0
-====================  ==============  ==============  ==============
+======================  ==============  ==============  ================
+Figure                  signoff-top-3   signoff-top-4   route-top-7
+======================  ==============  ==============  ================
+Setup, SS               -15.7 ps        +46.8 ps        +11.0 ps (flow)
+Hold, SS and FF         -13.3 ps        -8.4 ps         -33.3 ps (flow)
+Slew over 0.32 ns       52 pins         23 pins         not run
+Clock slew at TT        83.6 ps         74.5 ps         not run
+Port register skew      35.6 ps         31.2 ps         not run
+IR drop VDD / VSS       7.26% / 7.62%   1.00% / 1.39%   not run
+Cell area (um2)         2,923           2,856.6         2,856.1
+Global route overflow   2,827           0               0
+======================  ==============  ==============  ================
 
 The remaining slew misses are long nets that the router laid on M4 in the
 2 um strips above and below the partitions. The worst, from the west region
