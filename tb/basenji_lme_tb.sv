@@ -1096,6 +1096,42 @@ module basenji_lme_tb;
     expect_status("after the mixed traffic");
   endtask
 
+  // Pause before every other region so that its interior reaches the fitter in
+  // the last cycles of the previous moment pass, and send the next region back
+  // to back. Lanes and fitter banks are free for all of them, so every start
+  // beat must be taken in the cycle it is offered.
+  task automatic send_paused_pairs(input int slot, input int first_pause, input int pauses);
+    int pause_of [RING];
+    int first_admitted;
+    int first_completed;
+    int regions;
+    int offered;
+    int admitted;
+
+    // Queue a lead region and the pairs
+    first_admitted = tiles_in_model;
+    first_completed = regions_complete;
+    send_region(slot, 0);
+    regions = 1;
+    for (int n = 0; n < pauses; n++) begin
+      send_region(slot, (2 * n + 1) % case_tiles[slot], first_pause + n);
+      pause_of[regions] = first_pause + n;
+      send_region(slot, (2 * n + 2) % case_tiles[slot]);
+      pause_of[regions + 1] = 0;
+      regions += 2;
+    end
+    wait_idle(regions * 700 + 4000);
+
+    // Compare each admission with the cycle its start beat was offered
+    for (int k = 1; k < regions; k++) begin
+      offered = last_beat_log[(first_completed + k - 1) % RING] + pause_of[k] + 1;
+      admitted = admit_log[(first_admitted + k) % RING];
+      if (admitted != offered)
+        fail($sformatf("region %0d after a pause of %0d cycles was admitted %0d cycles after it was offered",
+                       k, pause_of[k], admitted - offered));
+    end
+  endtask
+
   task automatic test_gaps();
     int pause_beats [8] = '{128, 129, 160, 191, 192, 224, 254, 255};
     int pause_lengths [8] = '{700, 450, 900, 300, 700, 220, 600, 1000};
@@ -1129,6 +1165,9 @@ module basenji_lme_tb;
     for (int n = 0; n < 8; n++)
       send_region(0, (n * 5) % tiles, $urandom_range(400, 1), 1, $urandom_range(60, 1));
     wait_idle(12000);
+
+    phase("regions offered as the previous moment pass ends, each followed by one back to back");
+    send_paused_pairs(0, 150, 8);
 
     phase("apron pauses with motion, workload tiles");
     for (int n = 0; n < 8; n++)
