@@ -566,6 +566,16 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,856.1
      - top_grid_taps
+   * - function-4
+     - basenji_lme
+     - sign-off function checks, 27 of 30 and 17 of 20 mutants
+     -
+     -
+     -
+     -
+     - -
+     -
+     - mutants
 
 Records
 -------

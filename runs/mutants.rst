@@ -33,20 +33,90 @@ Control logic      passed       passed
 Coverage           not run      passed
 =================  ===========  ============
 
-Survivors left. None of these is killed by any test so far. Each is listed
-here as a known weakness of the bench.
+Survivors at RTL freeze
+-----------------------
 
-- rtl/lme_fit_ctrl.sv:75, bank-used flag with the read bank inverted, and
-  rtl/lme_fit_ctrl.sv:105, the fitter's pending flag stuck at 0. Both need a
-  region admitted in the cycle when a moment pass ends, which the admission
-  margins of the schedule never produce.
-- rtl/lme_reset_sync.sv:14, the east synchronizer's first stage not reset. It
-  shows only when ``rst_n`` is released within a setup window of ``clk``.
-- rtl/lme_sram_256x64.sv:12, a source bank enable stuck at 1. The bank then
-  reads while idle, which no output uses.
-- rtl/lme_clock_gate.sv:10, a test enable stuck at 1. It shows only with
-  ``test_mode`` high, which the bench holds low.
-- rtl/lme_lane_composite.sv:103, the far-read capture stuck at 0, and
-  rtl/lme_lane_warp.sv:69, the warp busy term stuck at 1. The composite's
-  forwarding always hits (see the design plan, Composite), and the lane's free
-  flag has margin in every tested schedule.
+On the frozen RTL the draw caught 26 of 30 mutants over all modules and 17 of
+20 in control logic, and left seven survivors. Each was worked through
+against the interface specification and the design plan. One is now killed,
+and six stay because no behaviour at the ports separates them from the
+design.
+
+Killed. Mutant 2 (rtl/lme_fit_ctrl.sv:86) inverts the read bank in one of
+the fitter's two bank-use flags, so that flag is cleared when the other
+bank's moment pass ends. A region offered after a pause is then held until
+the previous moment pass has ended, although its lane and its fitter bank
+are free. The interface specification (Admission) lets only the lane, the
+fitter and ``CTRL.enable`` hold a region off, and admits one every 256 cycles
+in steady traffic. The gaps run therefore gained a phase that offers eight
+regions after pauses of 150 to 157 cycles, each followed by one back to back,
+and checks that every start beat is taken in the cycle it is offered. On the
+RTL these pauses bring the first interior beat to the fitter from four cycles
+before the last read of the previous moment pass to three cycles after it.
+Run function-4 caught the mutant in that phase (test=gaps,seed=3), and the
+phase passes on the RTL::
+
+   [41472.0 ns] bench: regions offered as the previous moment pass ends, each followed by one back to back
+   [47972.0 ns] ERROR region 1 after a pause of 150 cycles was admitted 14 cycles after it was offered
+   [47972.0 ns] ERROR region 9 after a pause of 154 cycles was admitted 10 cycles after it was offered
+   [47972.0 ns] ERROR region 15 after a pause of 157 cycles was admitted 7 cycles after it was offered
+   BENCH FAIL, 8 errors
+
+Left. For each of these, a copy of the RTL with the mutant applied by hand
+was simulated with all twelve bench runs, and its port trace (every output,
+every ``clk`` cycle) matched the RTL's cycle by cycle. Mutants 29, 30, 98 and
+100 were applied together, to every lane, and 21 and 109 each alone. These
+were scratch builds outside the sign-off command.
+
+- Mutant 109 (rtl/lme_fit_ctrl.sv:116), the pending flag stuck at 0. The
+  flag holds a threshold whose split ends while the previous moment pass is
+  still reading. At one pixel a cycle the pass takes 256 cycles, and the next
+  region's interior reaches the fitter at least 256 beats after the current
+  one's, so the next split ends in the last cycle of the pass at the
+  earliest, and the threshold goes straight to the pass. Coverage shows lines
+  115 and 116 of the same file unreached for the same reason.
+- Mutant 21 (rtl/lme_reset_sync.sv:14), the east synchronizer's first stage
+  not reset. The east region then leaves reset one cycle before the rest of
+  the core, which the design plan (Clocks and resets) allows, because
+  nothing crosses between the regions in the first 10 cycles after a reset.
+  ``s_axis_tready`` rises at the same edge after every release, with or
+  without the mutant. It would differ only for a ``rst_n`` pulse shorter than
+  the specified 16 cycles, which no test uses.
+- Mutant 29 (rtl/lme_sram_256x64.sv:12), a source bank enable stuck at 1.
+  The bank then reads while idle. Every write raises the enable anyway, and
+  the filter uses bank data only after the warp's own read, so only power
+  changes.
+- Mutant 30 (rtl/lme_clock_gate.sv:10), the test enable of the ingest's
+  fitter copy gate stuck at 1. The copy registers then load in every cycle,
+  and the fitter takes them only with ``fit_valid``. With ``test_mode`` high
+  the design holds the gate open as well, so no setting separates the two.
+- Mutant 98 (rtl/lme_lane_composite.sv:103), the far-read capture stuck at
+  0. The design plan (Composite) states that the forwarding path always
+  selects the near sample, so the bank read data never reach the result.
+- Mutant 100 (rtl/lme_lane_warp.sv:69), the warp busy term stuck at 1. It
+  only holds the warp's clock gate open while the warp is idle, when the
+  pipeline loads cleared valid flags and its data go unused.
+
+The command's own analysis set none of them aside. For mutant 29 it traced
+the changed read data beyond the bank's pins, and for the others it did not
+finish within its time limit.
+
+=====================  ==============  ==============
+Figure                 frozen RTL      function-4
+=====================  ==============  ==============
+All modules            26 of 30        27 of 30
+Control logic          17 of 20        17 of 20
+Coverage, lines        99.728 %        99.728 %
+Coverage, branches     98.976 %        98.976 %
+Bench check            35 s            44 s and 42 s
+All runs, simulation   3.44 s          3.50 to 3.67 s
+Gaps run, simulated    50 us           56 us
+=====================  ==============  ==============
+
+Run function-4 (``signoff run`` with lock, design, bench, coverage and
+mutants, 4 jobs) passed with 90 % over all modules and 85 % in control logic.
+The bench check times are from runs of lock, design and bench alone, one
+before the change and two after it. Most of each is the Verilator build,
+which varies from run to run, and the simulation itself grew by less than
+0.3 s. Gate-level simulation was not run, and the new phase was not tried on
+a netlist.
