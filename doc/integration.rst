@@ -250,12 +250,25 @@ taps again and adds delay buffers ahead of the early ones.
 build/basenji_lme/4_2_balance.rpt gives the taps before that step, and
 build/basenji_lme/5_1_grt.rpt the tap to tap skew on the final global routes.
 
+The tree builder can leave one leaf of a gated group spread along the whole
+height of a channel. The flow splits every leaf whose flops span more than
+twice the 30 um cluster span into groups along y, each on a copy of the leaf
+buffer, before it balances the tree.
+
 The ingest port registers need extra hold delay at FF, because their budget
 counts from the mean clock arrival and the 5% derates act on about 600 ps of
 insertion. Their input nets also feed the admission
 logic, whose setup is critical, so the flow puts delay chains at the data pins
-of the registers that the input ports reach through at most three gates
-before hold repair runs.
+of the registers and partitions that the input ports reach through at most
+three gates before hold repair runs.
+
+The flow times both corners in one session, where the input delays refer to
+the one register nearest the mean arrival at SS and FF together. Sign-off
+times one corner at a time and refers to the register nearest that corner's
+mean, so its input paths launch earlier by the difference. The flow measures
+that difference after the tree is built and adds it to the hold margin of
+the chains. The scan inputs that feed lane 0 directly missed hold in sign-off
+by up to 8.4 ps for this reason while the flow read them clean.
 
 Testbench
 ---------

@@ -332,6 +332,9 @@ register, where the beat waits.
 Each lane is 86.022 by 104.76 um, with its eight macros in a north and a south
 row and the datapath in a 20 um band between them. The partitions route on
 M1 to M5, the top on M6 and M7 over them, with its power mesh on M8 and M9.
+The 2.24 um strip above each partition is closed to M2 to M5 at the top, so
+the top's long wires cross the partitions on M6 and M7 instead of squeezing
+through the strip on the thin layers.
 The 3% static drop is shared as 2% for the top and 1% for each partition.
 
 Power grid

@@ -9,10 +9,11 @@ OPENROAD ?= openroad -exit -no_init -no_splash
 PNR_DIR := flow/openroad
 PARTITIONS := lme_lane lme_fitter
 
-# Levels whose routed database goes through the timing ECO before the final
-# stage. None does yet, because the ECO's detailed route routed every net
-# again over its old wires.
-ECO_LEVELS :=
+# Levels whose routed database goes through the hold ECO before the final
+# stage. The ECO swaps cells to their RVT twins and leaves the routing alone,
+# because a detailed route of an edited routed database crashed on the lane
+# and on the top.
+ECO_LEVELS := basenji_lme
 ROUTED_ODB = $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
 
 # A level with its own tap balance on a first global route routes from that

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Hold ECO on the routed database
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_test_pins
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_route_layers -]
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -20,12 +19,11 @@ foreach net [$block getNets] {
 }
 
 # Time each corner on the extracted wires
-proc extract_and_load {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_3_eco.spef
 }
 
 proc slack_lines {} {
@@ -41,97 +39,90 @@ proc slack_lines {} {
   return $lines
 }
 
-define_process_corner -ext_model_index 0 X
-extract_and_load $build/5_3_eco.before.spef
 set report [open $build/5_3_eco.rpt w]
 puts $report "Before the ECO"
 puts $report [join [slack_lines] \n]
-report_checks -path_delay max -group_path_count 10 -digits 1 > $build/5_3_eco.before.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $build/5_3_eco.before.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/5_3_eco.before.rpt
 
-# Record every instance's place and master and every net's pins, so that the
-# nets that the repair touches can be found afterwards
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set location [$inst getLocation]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:$location:[$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_signature $net]
-  }
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Hold target in ps, and the setup slack in ps that a cell needs before it
+# is swapped. Input port paths also get the reference offset, which sign-off
+# reads on them and this session does not.
+set eco_hold_margin 3.0
+set eco_setup_room 40.0
+set port_offset [port_reference_offset]
 
-# Repair slew and capacitance, setup and hold on the extracted wires. Cells
-# that the repair leaves alone keep their place, so only new and resized
-# cells move in legalization.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
-  utl::warn FLW 74 "Hold repair stopped: $message"
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $legalize_reach
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Take the wires off every net whose pins were added, removed or moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Swap LVT buffers and inverters on each hold miss to their RVT twins. The
+# twins have the same outline and pins and differ only in the implant layer,
+# so the swap moves no pin and the routing stands. Each round swaps, on every
+# path that still misses, the cell with the most setup slack.
+proc swap_candidate {pins} {
+  set best ""
+  set best_room $::eco_setup_room
+  foreach pin $pins {
+    if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
+      continue
     }
-    incr rerouted
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^(BUF|INV|HB)[^_]*_ASAP7_75t_L$} [[$db_inst getMaster] getName]]} {
+      continue
+    }
+    set room [get_property $pin slack_max]
+    if {$room > $best_room} {
+      set best $db_inst
+      set best_room $room
+    }
+  }
+  return $best
+}
+
+set swapped {}
+set limit [expr {$eco_hold_margin + $port_offset}]
+for {set round 0} {$round < 8} {incr round} {
+  # Copy out each path before any other timing query, and choose every swap
+  # of the round before making any, because both can invalidate the paths
+  set misses {}
+  sta::delays_invalid
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $limit] {
+      set target [expr {[[get_property $path_end startpoint] is_top_level_port] ? $limit : $eco_hold_margin}]
+      if {[get_property $path_end slack] < $target} {
+        lappend misses [lmap point [get_property $path_end points] {get_property $point pin}]
+      }
+    }
+  }
+  set chosen [dict create]
+  foreach pins $misses {
+    set inst [swap_candidate $pins]
+    if {$inst ne ""} {
+      dict set chosen [$inst getName] [regsub {_L$} [[$inst getMaster] getName] _R]
+    }
+  }
+  dict for {name twin} $chosen {
+    replace_cell $name $twin
+    lappend swapped "$name $twin"
+  }
+  utl::info FLW 110 "Round $round found [llength $misses] hold misses and swapped [dict size $chosen] cells."
+  if {[dict size $chosen] == 0} {
+    break
   }
 }
-utl::info FLW 100 "Rerouting $rerouted nets after the ECO."
 
-# Route the changed nets globally with few rip-up rounds, because the
-# incremental router starts from the full grid's congestion and its maze
-# rounds ran for over ten minutes on the top. Detailed routing clears what
-# overflow is left.
-global_route -end_incremental -congestion_iterations 3 -allow_congestion
-
-# Route the changed nets
-if {$rerouted > 0} {
-  detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1
-}
-if {![design_is_routed]} {
-  utl::error FLW 101 "The ECO left unrouted nets."
-}
-
-# Report on the new extraction
-extract_and_load $build/5_3_eco.after.spef
-puts $report "After the ECO, $rerouted nets rerouted"
+# Time the whole design again, because the incremental update after the
+# swaps left stale setup slack at both corners
+sta::delays_invalid
+puts $report "After the ECO, [llength $swapped] cells swapped to RVT"
 puts $report [join [slack_lines] \n]
+foreach entry $swapped {
+  puts $report "  $entry"
+}
 puts $report "Runtime [expr {[clock seconds] - $start}] s"
 close $report
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/5_3_eco.timing.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $build/5_3_eco.timing.rpt
+
+# Stop on an unrouted net
+if {![design_is_routed]} {
+  utl::error FLW 111 "The ECO left unrouted nets."
+}
 write_db $build/5_3_eco.odb

@@ -101,6 +101,29 @@ proc free_test_pins {} {
   }
 }
 
+# The input delays refer to one register for all loaded corners, the one
+# nearest every corner's mean clock arrival. Sign-off times one corner at a
+# time and takes the register nearest that corner's mean, so its port paths
+# launch earlier by this register's lead on the mean. Return the largest lead
+# in ps over the clocks and corners.
+proc port_reference_offset {} {
+  if {![array exists ::clock_arrival::chosen]} {
+    utl::error FLW 5 "The constraints name no reference register for the input delays."
+  }
+  sta::worst_slack_cmd max
+  set offset 0.0
+  foreach key [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    foreach corner $::corners {
+      set lead [expr {[dict get $times $clock $corner] * 1e12 - [mean_clock_arrival $clock $corner]}]
+      set offset [expr {max($offset, $lead)}]
+    }
+  }
+  return $offset
+}
+
 # Leave part of each routing layer's capacity to detailed routing. The top's
 # M6 and M7 carry long straight buses over the partitions and keep more.
 proc set_route_adjustments {adjustment} {

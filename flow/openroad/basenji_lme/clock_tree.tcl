@@ -178,6 +178,66 @@ clock_tree_synthesis -clk_nets [concat $local_nets $gated_nets $reg_clock_net] \
   -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+# Split every leaf whose flops spread beyond twice the cluster span into
+# groups along y, each on a copy of the leaf buffer. The tree builder left one
+# leaf of 13 to 17 flops along the whole height of a channel in three ingest
+# stages, and their far flops broke the clock slew limit.
+proc split_leaf {driver span} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $y $x $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] > 0 && [lindex $sink 0] - [lindex $group 0 0] > $span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  set input_net [[$driver findITerm A] getNet]
+  set master [[$driver getMaster] getName]
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 0}]
+    set x [expr {round([mean $xs])}]
+    set y [expr {round([mean $ys])}]
+    if {$index == 0} {
+      $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
+    } else {
+      set net [add_buffer [$driver getName]_split_$index $master $x $y $input_net]
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+set split_span [expr {round($cts_cluster_diameter * $dbu)}]
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set box [[[$inst findITerm Y] getNet] getTermBBox]
+  if {[$box dx] + [$box dy] > 2 * $split_span} {
+    incr split_count [split_leaf $inst $split_span]
+  }
+}
+utl::info FLW 104 "Added $split_count leaf buffers to split long leaves."
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_test_pins
@@ -376,7 +436,9 @@ foreach port [get_ports -filter "direction == input"] {
           if {[[$iterm getMTerm] getName] in {D SI}} {
             dict set port_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
           }
-        } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        } elseif {[$master isBlock]} {
+          dict set port_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+        } elseif {![string match ICG* [$master getName]]} {
           foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -389,17 +451,27 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
-# Size the chains first, then edit. Slack comes in ps.
+# Size the chains first, then edit. Slack comes in ps. A partition pin gets
+# its whole miss up to the margin and the reference offset, because hold
+# repair would otherwise stop at the margin that this session reads.
 set port_chain_count 0
 set port_chains {}
 set step_fast [expr {$delay_step_fast * 1e12}]
 set step_slow [expr {$delay_step * 1e12}]
+set port_offset [port_reference_offset]
 dict for {name iterm} $port_loads {
   set pin [get_pins $name]
   set hold [get_property $pin slack_min]
   set setup [get_property $pin slack_max]
-  set count [expr {int(0.75 * ($hold_margin - $hold) / $step_fast)}]
-  set count [expr {min($count, int(($setup - $hold_margin) / $step_slow))}]
+  if {$hold > $hold_margin + $port_offset} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set count [expr {ceil(($hold_margin + $port_offset - $hold) / $step_fast)}]
+  } else {
+    set count [expr {floor(0.75 * ($hold_margin + $port_offset - $hold) / $step_fast)}]
+  }
+  set count [expr {int(min($count, floor(($setup - $hold_margin) / $step_slow)))}]
   if {$count > 0} {
     lappend port_chains [list $iterm $count]
   }
@@ -407,6 +479,7 @@ dict for {name iterm} $port_loads {
 foreach entry $port_chains {
   add_data_chain {*}$entry
 }
-utl::info FLW 103 "Added $port_chain_count delay buffers at [llength $port_chains] registers behind input ports."
+utl::info FLW 103 [format "Added %d delay buffers at %d pins behind input ports, with a reference offset of %.1f ps." \
+  $port_chain_count [llength $port_chains] $port_offset]
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement

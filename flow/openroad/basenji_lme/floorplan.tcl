@@ -27,6 +27,15 @@ foreach name $order {
 
   # Keep top cells off the partition and the strip above it
   create_blockage -region [list $x 0 [expr {$x + $width}] $die_height]
+
+  # Close the strip above the partition to the partition layers. The router
+  # laid 120 um nets from the west region to channel 0 on M2 and M4 in this
+  # 2 um strip, where their slew failed. They cross on M6 and M7 instead.
+  set strip_low [expr {round([[[$block findInst $name] getMaster] getHeight])}]
+  foreach layer_name {M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      [expr {round($x * $dbu)}] $strip_low [expr {round(($x + $width) * $dbu)}] [expr {round($die_height * $dbu)}]
+  }
   set x [expr {$x + $width + $channel}]
 }
 

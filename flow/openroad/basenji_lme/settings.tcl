@@ -51,8 +51,9 @@ set cts_cluster_diameter 30
 set setup_margin 10
 
 # Slew and capacitance margin in percent for design repair, for the bus nets
-# that run 100 um over the partitions
-set repair_margin 10
+# that run 100 um over the partitions. At 10% the routed slew of three 190 um
+# nets on M6 still read 4% over the limit.
+set repair_margin 20
 
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone
