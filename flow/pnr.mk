@@ -73,8 +73,11 @@ $(BUILD)/5_1_grt.odb: $(CTS_ODB) $(PNR_DIR)/global_route.tcl
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(PNR_DIR)/detail_route.tcl
 	$(PNR_RUN) -log $(BUILD)/5_2_route.log $(PNR_DIR)/detail_route.tcl
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(PNR_DIR)/eco.tcl
+# The hold ECO chooses its swaps on extracted wires, then applies them to the
+# routed database in a session of its own
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(PNR_DIR)/eco.tcl $(PNR_DIR)/eco_apply.tcl
 	$(PNR_RUN) -log $(BUILD)/5_3_eco.log $(PNR_DIR)/eco.tcl
+	$(PNR_RUN) -log $(BUILD)/5_3_eco_apply.log $(PNR_DIR)/eco_apply.tcl
 
 $(BUILD)/6_final.odb: $(ROUTED_ODB) $(PNR_DIR)/final.tcl $(PNR_DIR)/picture.py
 	$(PNR_RUN) -log $(BUILD)/6_final.log $(PNR_DIR)/final.tcl

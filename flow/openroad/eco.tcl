@@ -121,8 +121,11 @@ close $report
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build/5_3_eco.timing.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $build/5_3_eco.timing.rpt
 
-# Stop on an unrouted net
-if {![design_is_routed]} {
-  utl::error FLW 111 "The ECO left unrouted nets."
+# Write the swaps for a session of their own. The extraction above reorders
+# the routed wires and drops the detailed router's patches, so a database
+# written from this session failed minimum area and spacing in sign-off.
+set swaps [open $build/5_3_eco.swaps w]
+foreach entry $swapped {
+  puts $swaps $entry
 }
-write_db $build/5_3_eco.odb
+close $swaps
