@@ -576,6 +576,66 @@ the count. The sign-off runs' deck markers are in their records.
      - -
      -
      - mutants
+   * - route-top-8
+     - basenji_lme
+     - GDS, strip obstruction, leaf split, port chains with the reference offset; first attempt stopped in the tree stage
+     - +10.3
+     - 0
+     - -1.0
+     - 0 (GR)
+     - 0
+     - 2,913.3
+     - top_closure
+   * - signoff-top-6
+     - basenji_lme
+     - sign-off, whole, FAIL (clocks and electrical pass under pending rows to remove, record; slack open), route-top-8
+     - +21.0 (setup_slack)
+     - 0
+     - -1.0
+     - -
+     - 0
+     - 2,913.3
+     - top_closure
+   * - eco-top-1
+     - basenji_lme
+     - scratch, former ECO stage on route-top-7, detailed route crashed
+     - -
+     - -
+     - -
+     - -
+     - 646,539
+     - -
+     - top_closure
+   * - route-top-8-eco
+     - basenji_lme
+     - GDS, RVT hold ECO on route-top-8 (six cells)
+     - +10.3
+     - 0
+     - +3.8
+     - -
+     - -
+     - 2,913.3
+     - top_closure
+   * - signoff-top-7
+     - basenji_lme
+     - sign-off, FAIL (routing and lvs) on the first ECO form, whose database was written after extraction; stopped during drc
+     - +21.0 (setup_slack)
+     - 0
+     - +3.8
+     - -
+     - -
+     - 2,913.3
+     - top_closure
+   * - signoff-top-8
+     - basenji_lme
+     - sign-off, whole, recorded, PASS, route-top-8-eco
+     - +21.0 (setup_slack)
+     - 0
+     - +3.8
+     - -
+     - 0
+     - 2,913.3
+     - top_closure
 
 Records
 -------
@@ -593,4 +653,5 @@ Records
    outline_freeze
    frozen_rebuild
    top_grid_taps
+   top_closure
    mutants
