@@ -636,6 +636,26 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,913.3
      - top_closure
+   * - place-lane-71c
+     - lme_lane
+     - placement, scratch (71.010 um, banks facing across their own channels)
+     - +83.9 (-21.6)
+     - 0 (-42.8)
+     - -
+     - 7,693 (placement GR)
+     - -
+     - 1,798
+     - outline_freeze
+   * - route-lane-71b
+     - lme_lane
+     - global routing, scratch (71.010 um, far ends held free), stopped
+     - +95.7 (+67.8)
+     - 0
+     - -
+     - 10,766
+     - -
+     - 1,780
+     - outline_freeze
 
 Records
 -------

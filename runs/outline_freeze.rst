@@ -51,9 +51,51 @@ Lane trial                                     Route usage  Overflow
 At 71 um most of the overflow lies over the source banks, on layers with no
 capacity there, where nets from the west channel cross to the banks' other
 pins. The build uses 86.022 um, where the lane's utilization is about 37%
-against the specification's 54%, and signoff/pending keeps that miss. A
-third arrangement, with the banks in columns at the lane's ends and the
-logic in a full-height band between them, was not tried.
+against the specification's 54%, and signoff/pending keeps that miss.
+
+Two later scratch runs at 71.010 um tested whether another bank arrangement
+or more rip-up rounds would route the lane.
+
+In place-lane-71c each kind of bank faces its twin across a channel of its
+own (source MY and R0 around the source channel, output MY and R0 around the
+output channel), with 1.62 um strips at the die edges for the pins. The
+write unit and the warp then reach all four source banks without crossing
+one. The placement's global route overflowed 7,693, 6,226 of it where a bank
+leaves no capacity. The worst nets run from the ingest input buffers beside
+the west pins to the write unit's pixel registers::
+
+   net1059: input1062/Y u_write.ing_pixel_q\[0\]_reg/D       66 congested gcells
+   net1206: input1209/Y u_write.ing_pixel_q\[45\]_reg/D      66 congested gcells
+
+The outer source banks cover 84 um of the 104.76 um west edge, so every
+ingest bit has to enter through the 20.76 um band. The band has 432 M4
+tracks, and the pins need two tracks each, so 256 data pins cannot all sit
+in it.
+
+route-lane-71b took the committed arrangement (far ends held free) through
+the clock tree and the global routing stage with its full 50 rip-up rounds,
+because the placement stage's estimate uses only 10. The overflow grew
+rather than fell::
+
+   M2               82734         49743           60.12%             5 /  1 / 5071
+   M3              114076         91237           79.98%             1 /  9 / 3321
+   Total           367299        204059           55.56%            11 / 17 / 10766
+
+========================================  ==============  =================
+Lane at 71.010 um                         Placement GR    Global routing
+========================================  ==============  =================
+Pairs back to back, far ends held free    2,178           10,766 (50 rounds)
+Pairs facing across their own channels    7,693           not run
+========================================  ==============  =================
+
+The three arrangements at 71 um (channels open, far ends held free, banks
+facing) each overflow, and in each the cause is the same. The eight banks
+take 50.16 um of the width whichever way their pin faces point, and the
+stacked source banks leave a band of 20.76 um through which every wire that
+crosses them must pass. Turning the banks by 90 degrees would open
+horizontal channels, but their M4 supply stripes would then run parallel to
+the lane's M5 straps, and no layer up to M5 is free over a bank to cross
+them. The lane therefore stays at 86.022 um.
 
 The strip holds the west region (21 um), the fitter, four lanes, four
 channels of 11.988 um and an east region of 30 um. The east region grew from
