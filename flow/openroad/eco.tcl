@@ -1,4 +1,4 @@
-# Hold ECO on the routed database
+# Tap balance and hold ECO on the routed database
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -44,6 +44,130 @@ puts $report "Before the ECO"
 puts $report [join [slack_lines] \n]
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/5_3_eco.before.rpt
 
+# Rising clk edge at a pin, in ps, at one corner, early (min) or late (max)
+proc clock_arrival {pin corner side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp "^\\S+ $corner \\^$side clk \\^ \\(clock prop" [$path tag]]} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# List the cells between the split and a tap, tap first
+proc branch_cells {tap} {
+  set cells {}
+  set inst [$::block findInst $tap]
+  while {$inst ne "NULL" && [$inst getName] ne "clk_split"} {
+    lappend cells $inst
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 114 "The branch of $tap has no driver above [$inst getName]."
+    }
+    set inst [$driver getInst]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 115 "The branch of $tap does not reach clk_split."
+  }
+  return $cells
+}
+
+# Time the taps and return the widest spread over corners and sides, with
+# the earliest tap of that spread
+proc tap_spread {} {
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+  set widest -1
+  set earliest ""
+  set lines {}
+  foreach corner $::corners {
+    foreach side {min max} {
+      set times [dict create]
+      foreach tap $::taps {
+        set pin [lindex [get_pins $tap/Y] 0]
+        set time [clock_arrival $pin $corner $side]
+        if {$time eq ""} {
+          utl::error FLW 116 "$tap has no propagated clk edge at $corner."
+        }
+        dict set times $tap $time
+      }
+      set values [dict values $times]
+      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+      if {$spread > $widest} {
+        set widest $spread
+        set earliest [lindex [lsort -real -stride 2 -index 1 $times] 0]
+      }
+      lappend lines [format "  %s %s: %s, spread %.1f ps" $corner $side \
+        [join [dict values [dict map {tap time} $times {format %.1f $time}]] " "] $spread]
+    }
+  }
+  return [list $widest $earliest $lines]
+}
+
+# Balance the taps on the routed wires. The tree was balanced on global
+# routes, and detailed routing moves the delays of the long branch hops.
+# Each step swaps one LVT cell of the earliest tap's branch to its RVT twin,
+# which slows that tap and leaves the routing as it is, and a swap that does
+# not narrow the spread is undone. Delay cells go first, because each drives
+# one load.
+set skew_target 20.0
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_tap_(west|channel[0-9]|east)$} [$inst getName]]} {
+    lappend taps [$inst getName]
+  }
+}
+set taps [lsort -dictionary $taps]
+if {[llength $taps] != 6} {
+  utl::error FLW 117 "Found [llength $taps] clock taps instead of 6."
+}
+lassign [tap_spread] spread earliest lines
+puts $report "Tap arrivals before the balance ([join $taps {, }])"
+puts $report [join $lines \n]
+set balance_swaps {}
+set tried {}
+while {$spread > $skew_target} {
+  set candidates {}
+  foreach inst [lreverse [branch_cells $earliest]] {
+    set name [$inst getName]
+    if {[regexp {_ASAP7_75t_L$} [[$inst getMaster] getName]] && $name ni $tried} {
+      lappend candidates $name
+    }
+  }
+  set candidates [concat [lsearch -all -inline -regexp $candidates {_delay_}] \
+    [lsearch -all -inline -not -regexp $candidates {_delay_}]]
+  if {[llength $candidates] == 0} {
+    utl::warn FLW 118 "No cell is left to swap on the branch of $earliest."
+    break
+  }
+  set name [lindex $candidates 0]
+  lappend tried $name
+  set master [[[$block findInst $name] getMaster] getName]
+  replace_cell $name [regsub {_L$} $master _R]
+  lassign [tap_spread] new_spread new_earliest new_lines
+  if {$new_spread < $spread} {
+    lappend balance_swaps "$name [regsub {_L$} $master _R]"
+    set spread $new_spread
+    set earliest $new_earliest
+    set lines $new_lines
+  } else {
+    replace_cell $name $master
+  }
+}
+lassign [tap_spread] spread earliest lines
+utl::info FLW 119 "The tap balance swapped [llength $balance_swaps] cells, for a spread of [format %.1f $spread] ps."
+puts $report "Tap arrivals after [llength $balance_swaps] swaps"
+puts $report [join $lines \n]
+
 # Hold target in ps, and the setup slack in ps that a cell needs before it
 # is swapped. Input port paths also get the reference offset, which sign-off
 # reads on them and this session does not.
@@ -75,7 +199,7 @@ proc swap_candidate {pins} {
   return $best
 }
 
-set swapped {}
+set swapped $balance_swaps
 set limit [expr {$eco_hold_margin + $port_offset}]
 for {set round 0} {$round < 8} {incr round} {
   # Copy out each path before any other timing query, and choose every swap
@@ -111,7 +235,7 @@ for {set round 0} {$round < 8} {incr round} {
 # Time the whole design again, because the incremental update after the
 # swaps left stale setup slack at both corners
 sta::delays_invalid
-puts $report "After the ECO, [llength $swapped] cells swapped to RVT"
+puts $report "After the ECO, [llength $swapped] cells swapped to RVT, [llength $balance_swaps] of them in the tree"
 puts $report [join [slack_lines] \n]
 foreach entry $swapped {
   puts $report "  $entry"

@@ -1,4 +1,4 @@
-# Hold ECO swaps on the routed database
+# ECO swaps on the routed database
 
 source [file join [file dirname [info script]] load.tcl]
 
