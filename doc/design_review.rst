@@ -98,11 +98,10 @@ Plan review
      - high
      - ``clk`` runs to the middle of the strip and splits there into a
        balanced tree with at most 30 ps from tap to tap.
-     - The top's clock tree stage (route-top-8: 17.7 ps at SS and 9.3 ps at
-       FF on estimated wires) and the tap skew check on the routed top
-       (route-top-8-eco: 46.2 ps at SS and 36.3 ps at FF, open in
-       signoff/pending). The port registers are within 40.1 ps of their
-       mean in the sign-off clocks check (signoff-top-8).
+     - The top's ECO stage balances the taps on the routed wires, and the
+       tap skew check on the routed top reads 15.0 ps at SS and 19.9 ps at
+       FF (route-top-8-eco2). The port registers are within 18.5 ps of
+       their mean in the sign-off clocks check (signoff-top-9).
    * - 11
      - Two macro rows with halos and a 17 um band needed 101 um in a 100 um
        lane, and the band had fewer M4 tracks than the 260 nets crossing it.
@@ -127,9 +126,9 @@ Plan review
      - The lane budget takes its maximum input delay from lane 2 and its
        minimum from the adjacent lanes.
      - The port budget table of the integration notes; flat timing at SS and
-       FF with all four lanes on route-top-8-eco, which is clean at both
-       corners (worst hold +3.0 ps at FF), lane 2's ingest by 67.3 ps of
-       hold at FF.
+       FF with all four lanes on route-top-8-eco2, which is clean at both
+       corners (worst hold +3.0 ps at FF), with lane 2's worst crossing at
+       +31.8 ps of hold at FF.
 
 Second review
 -------------

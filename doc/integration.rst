@@ -270,11 +270,14 @@ that difference after the tree is built and adds it to the hold margin of
 the chains. The scan inputs that feed lane 0 directly missed hold in sign-off
 by up to 8.4 ps for this reason while the flow read them clean.
 
-The top's last hold misses are closed on the routed database by a scripted
-ECO (flow/openroad/eco.tcl and eco_apply.tcl). It times the extracted wires,
-swaps LVT buffers and inverters on each missing path to their RVT twins,
-which have the same outline and pins, and leaves the routing as it is. The
-list of swaps is in build/basenji_lme/5_3_eco.rpt.
+The taps and the top's last hold misses are closed on the routed database
+by a scripted ECO (flow/openroad/eco.tcl and eco_apply.tcl). It times the
+extracted wires and swaps LVT cells to their RVT twins, which have the same
+outline and pins, so the routing stands. It first slows the earliest tap,
+one cell of its branch at a time, until the taps are within 20 ps, and then
+swaps a buffer or inverter on each path that still misses hold.
+build/basenji_lme/5_3_eco.rpt gives the tap arrivals before and after and
+the list of swaps.
 
 Testbench
 ---------

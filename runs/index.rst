@@ -656,6 +656,36 @@ the count. The sign-off runs' deck markers are in their records.
      - -
      - 1,780
      - outline_freeze
+   * - make-signoff-1
+     - all three
+     - clean checkout of 3b1b16b to GDS, sign-off of every level, own checks (14 passed, 3 failed)
+     - +18.7 (top setup_slack)
+     - 0
+     - +4.0
+     - 0 (GR)
+     - 0
+     - 2,913.3
+     - top_tap_balance
+   * - signoff-top-9
+     - basenji_lme
+     - sign-off, whole, recorded, PASS, route-top-8-eco2 (tap balance, 14 RVT swaps)
+     - +51.5 (setup_slack)
+     - 0
+     - +4.2
+     - -
+     - 0
+     - 2,913.3
+     - top_tap_balance
+   * - signoff-top-10
+     - basenji_lme
+     - sign-off, FAIL (record only, against a stale csv), route-top-9-eco2 from make-signoff-1
+     - +49.7 (setup_slack)
+     - 0
+     - +5.8
+     - -
+     - 0
+     - 2,913.3
+     - top_tap_balance
 
 Records
 -------
@@ -674,4 +704,5 @@ Records
    frozen_rebuild
    top_grid_taps
    top_closure
+   top_tap_balance
    mutants

@@ -5,11 +5,11 @@ basenji_lme,core_area_um2,59806.2
 basenji_lme,die_area_um2,60154.8
 basenji_lme,excepted_endpoints,960
 basenji_lme,exceptions,16
-basenji_lme,hold_slack_ns,0.003799
+basenji_lme,hold_slack_ns,0.004213
 basenji_lme,max_delays_ns,11
 basenji_lme,period_ns,1
-basenji_lme,power_mw,243.312
-basenji_lme,setup_slack_ns,0.020977
+basenji_lme,power_mw,243.308
+basenji_lme,setup_slack_ns,0.051454
 basenji_lme,synth_cells,10425
 basenji_lme,timed_endpoints,21230
 basenji_lme,wire_length_um,373144
