@@ -120,7 +120,9 @@ Plan review
        at RTL freeze.
      - Outline at RTL freeze (runs record of that name): the fitter is
        119.124 um at 54% and the strip 562.194 by 107 um, checked by the
-       floorplan check script and the utilization check.
+       floorplan check script and the utilization check. Three trials of a
+       5:1 strip at 534.978 um did not route (runs record Strip at 5:1),
+       so the ratio stays open in signoff/pending.
    * - 13
      - Lane 2's ingest ports are driven across lane 1, so a budget taken
        from an adjacent lane fails lane 2 in flat timing.

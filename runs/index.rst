@@ -776,6 +776,66 @@ the count. The sign-off runs' deck markers are in their records.
      - 81
      - 1,781.6 (placement)
      - strip_ratio
+   * - route-lane-79b
+     - lme_lane
+     - detailed routing, scratch, route-lane-79a again in the flow's folder, stopped at 43 markers after 35 iterations
+     - +51.4 (GR)
+     - 0
+     - +8.1 (GR)
+     - 64
+     - 43
+     - -
+     - strip_ratio
+   * - place-top-12
+     - basenji_lme
+     - global routing, scratch (534.978 x 107 um, route-lane-79b's abstract), detailed routing cut off by a machine restart
+     - +105.5 (+95.7)
+     - 0
+     - +10.0 (FF, GR)
+     - 1,286 (placement GR), 451
+     - -
+     - -
+     - strip_ratio
+   * - place-lane-79c
+     - lme_lane
+     - detailed routing, scratch (79.218 um, 96 ingest pins over the band), cut off by a machine restart at 37 markers after 22 iterations
+     - +95.9 (+63.3)
+     - 0
+     - +10.0 (FF, GR)
+     - 59 (placement GR), 60
+     - 37
+     - 1,781.0
+     - strip_ratio
+   * - place-top-12b
+     - basenji_lme
+     - placement, scratch (place-lane-79c's abstract from its placement)
+     - -
+     - -
+     - -
+     - 186 (placement GR)
+     - -
+     - -
+     - strip_ratio
+   * - place-top-12c
+     - basenji_lme
+     - placement, scratch (place-lane-79c's abstract from its global routes), tap balance cut off by a machine restart
+     - +104.2 (+95.3)
+     - 0
+     - -
+     - 334 (placement GR)
+     - -
+     - -
+     - strip_ratio
+   * - route-lane-79d
+     - lme_lane
+     - detailed routing, scratch, place-lane-79c rebuilt on the replacement machine, stopped at 13 markers after 50 iterations (10 to 17 from iteration 35)
+     - +95.9 (+63.3)
+     - 0
+     - +10.0 (FF, GR)
+     - 59 (placement GR), 60
+     - 13
+     - 1,781.0
+     - strip_ratio
 
 Records
 -------
