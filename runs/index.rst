@@ -836,6 +836,76 @@ the count. The sign-off runs' deck markers are in their records.
      - 13
      - 1,781.0
      - strip_ratio
+   * - route-lane-7
+     - lme_lane
+     - GDS, clean rebuild on a replacement machine, repeats route-lane-6
+     - +38.6 (routed)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 1,889.5
+     - machine_rebuild
+   * - route-fitter-7
+     - lme_fitter
+     - GDS, clean rebuild on a replacement machine, repeats route-fitter-6
+     - +14.0 (routed)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 6,315.3
+     - machine_rebuild
+   * - signoff-lane-8
+     - lme_lane
+     - sign-off, PASS, route-lane-7
+     - +38.6 (setup_slack)
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 1,889.5
+     - machine_rebuild
+   * - signoff-fitter-6
+     - lme_fitter
+     - sign-off, PASS, route-fitter-7
+     - +14.0 (setup_slack)
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 6,315.3
+     - machine_rebuild
+   * - route-top-10
+     - basenji_lme
+     - GDS, clean rebuild on a replacement machine, with the tap balance and hold ECO
+     - +40.9 (routed)
+     - 0
+     - -12.1 (FF)
+     - 0 (GR)
+     - 0
+     - 2,910.2
+     - machine_rebuild
+   * - signoff-top-11
+     - basenji_lme
+     - sign-off, FAIL (slack: hold at FF on one scan hop; electrical: slew on 4 pins), route-top-10
+     - +42.5 (setup_slack)
+     - 0
+     - -12.1
+     - -
+     - 0
+     - 2,910.2
+     - machine_rebuild
+   * - route-top-10b
+     - basenji_lme
+     - global routing, scratch, route-top-10's balance database with 30% slew and 25 ps hold margins, stopped in hold repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - machine_rebuild
 
 Records
 -------
@@ -856,4 +926,5 @@ Records
    top_closure
    top_tap_balance
    strip_ratio
+   machine_rebuild
    mutants
