@@ -906,6 +906,16 @@ the count. The sign-off runs' deck markers are in their records.
      - -
      - -
      - machine_rebuild
+   * - make-signoff-2
+     - all three
+     - clean checkout of 39b8a70 on a replacement machine to GDS, sign-off of every level (top FAIL), own checks (14 passed, 3 failed)
+     - +42.5 (top setup_slack)
+     - 0
+     - -12.1 (top, FF)
+     - 0 (GR)
+     - 0
+     - 2,910.2
+     - machine_rebuild
 
 Records
 -------

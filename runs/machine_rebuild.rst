@@ -60,8 +60,19 @@ Cell area (um2)                    2,913.3               2,910.2
 Taps on global routes, SS / FF     45.9 / 38.6 ps        14.7 / 22.6 ps
 =================================  ====================  ====================
 
-The top's two misses stand in signoff/pending under this run, and
-signoff-top-9 stays the last top sign-off that passed. OWN_CHECKS
+The project's own checks on these databases passed 14 and failed 3. Flat
+timing through both levels read setup +16.6 ps and hold +14.4 ps at SS, and
+setup +214.8 ps and hold -12.1 ps at FF, the hold miss being the same scan
+hop in both modes. The taps were 19.2 ps apart at SS and 20.3 ps at FF
+after the ECO, and the third failure is the lane's utilization::
+
+   flat-timing-ff             FAIL
+   flat-timing-shift-ff       FAIL
+   utilization-lme_lane       FAIL
+   14 passed, 3 failed
+
+The top's misses stand in signoff/pending under these runs, and
+signoff-top-9 stays the last top sign-off that passed.
 
 Margins on the global routes
 ----------------------------
