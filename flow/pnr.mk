@@ -67,7 +67,7 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_2_place.odb $(PNR_DIR)/cts.tcl $(wildcard $(PNR
 $(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb $(BALANCE_SCRIPT)
 	$(PNR_RUN) -log $(BUILD)/4_2_balance.log $(BALANCE_SCRIPT)
 
-$(BUILD)/5_1_grt.odb: $(CTS_ODB) $(PNR_DIR)/global_route.tcl
+$(BUILD)/5_1_grt.odb: $(CTS_ODB) $(PNR_DIR)/global_route.tcl $(wildcard $(PNR_DIR)/$(LEVEL)/scan_hops.tcl)
 	$(PNR_RUN) -log $(BUILD)/5_1_grt.log $(PNR_DIR)/global_route.tcl
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(PNR_DIR)/detail_route.tcl

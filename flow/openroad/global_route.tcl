@@ -41,14 +41,36 @@ if {$route_repair} {
   estimate_parasitics -global_routing
   # Leave the level's setup margin, which covers what detailed routing loses
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # A level can hold the scan hops between its clock taps to a larger hold
+  # uncertainty during repair, because the skew between taps moves from the
+  # global routes to the routed wires
+  set hop_script [file join $flow_dir $level scan_hops.tcl]
+  if {[file exists $hop_script]} {
+    source $hop_script
+    set_clock_uncertainty -hold $scan_hop_hold_uncertainty $scan_hop_clock_pins
+  }
+
   # Stop hold repair at the level's buffer limit and keep the database, so that
   # a first pass reaches routing and reports what is left
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     utl::warn FLW 73 "Hold repair stopped: $message"
   }
+  if {[file exists $hop_script]} {
+    unset_clock_uncertainty -hold $scan_hop_clock_pins
+  }
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt
+
+  # Repair slew and capacitance once more where the level asks for it,
+  # because the reroutes after repair lengthen some of the long nets
+  if {[info exists final_repair_margin]} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $final_repair_margin -cap_margin $final_repair_margin
+    global_route -start_incremental
+    detailed_placement -max_displacement $legalize_reach
+    global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt
+  }
   check_placement
 }
 

@@ -52,12 +52,21 @@ set setup_margin 10
 
 # Slew and capacitance margin in percent for design repair, for the bus nets
 # that run 100 um over the partitions. At 10% the routed slew of three 190 um
-# nets on M6 still read 4% over the limit.
-set repair_margin 20
+# nets on M6 still read 4% over the limit, and at 20% four scan input nets of
+# 200 um read up to 7% over it. Between the bus rows on M6 the extracted
+# capacitance reaches 0.24 fF/um against the 0.18 fF/um that the estimate
+# uses, so the margin covers 40% more load than the global routes show.
+set repair_margin 35
+set final_repair_margin 35
 
 # Hold repair margin in ps, which covers the few ps that flat timing reads
 # worse inside a partition than the partition alone
 set hold_margin 10
+
+# Hold uncertainty in ps on scan hops between clock taps during repair on the
+# global routes, the SDC's 8 ps plus 25 ps. One such hop read +10 ps on the
+# global routes and -22.9 ps on the routed wires, because the taps moved apart.
+set scan_hop_hold_uncertainty 33
 
 # Hold buffers allowed, in percent of the level's instances
 set hold_buffer_percent 40
