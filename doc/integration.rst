@@ -270,6 +270,20 @@ that difference after the tree is built and adds it to the hold margin of
 the chains. The scan inputs that feed lane 0 directly missed hold in sign-off
 by up to 8.4 ps for this reason while the flow read them clean.
 
+The top's scan chains pass from the registers under one tap to those under
+another in 20 places. Such a hop takes the whole skew between its two taps,
+and that skew moves by up to about 30 ps from the global routes to the routed
+wires. The flow therefore times these hops with 33 ps of hold uncertainty in
+place of the SDC's 8 ps while it repairs hold on the global routes.
+flow/openroad/basenji_lme/scan_hops.tcl finds them by tracing each scan
+input back to its flop and each clock pin back to its tap.
+
+Between the bus rows the extracted capacitance of an M6 wire reaches
+0.24 fF/um, where the estimate uses 0.18 fF/um, so the top repairs slew and
+capacitance on its global routes with a 35% margin. It does this once before
+and once after the last incremental reroute, because the reroutes lengthen
+some of the long nets.
+
 The taps and the top's last hold misses are closed on the routed database
 by a scripted ECO (flow/openroad/eco.tcl and eco_apply.tcl). It times the
 extracted wires and swaps LVT cells to their RVT twins, which have the same

@@ -916,6 +916,26 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,910.2
      - machine_rebuild
+   * - route-top-11
+     - basenji_lme
+     - GDS, from route-top-10's balance database, with 33 ps of hold uncertainty on the scan hops between taps and a 35% slew margin on the global routes, then the tap balance and hold ECO
+     - +43.6 (routed)
+     - 0
+     - +3.9 (FF)
+     - 0 (GR)
+     - 0
+     - 2,920.2
+     - top_route_margins
+   * - signoff-top-12
+     - basenji_lme
+     - sign-off, PASS, route-top-11
+     - +43.2 (setup_slack)
+     - 0
+     - +3.9
+     - -
+     - 0
+     - 2,920.2
+     - top_route_margins
 
 Records
 -------
@@ -937,4 +957,5 @@ Records
    top_tap_balance
    strip_ratio
    machine_rebuild
+   top_route_margins
    mutants
