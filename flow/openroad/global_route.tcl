@@ -31,8 +31,12 @@ if {![info exists incremental_route_args]} {
   set incremental_route_args {}
 }
 if {$route_repair} {
-  # Repair slew and capacitance on the routed wires
-  repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+  # Repair slew and capacitance on the routed wires, with the level's own
+  # margin for this stage where it has one
+  if {![info exists route_repair_margin]} {
+    set route_repair_margin $repair_margin
+  }
+  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/5_1_grt.congestion.rpt

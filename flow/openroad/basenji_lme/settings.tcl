@@ -52,11 +52,15 @@ set setup_margin 10
 
 # Slew and capacitance margin in percent for design repair, for the bus nets
 # that run 100 um over the partitions. At 10% the routed slew of three 190 um
-# nets on M6 still read 4% over the limit, and at 20% four scan input nets of
-# 200 um read up to 7% over it. Between the bus rows on M6 the extracted
-# capacitance reaches 0.24 fF/um against the 0.18 fF/um that the estimate
-# uses, so the margin covers 40% more load than the global routes show.
-set repair_margin 35
+# nets on M6 still read 4% over the limit.
+set repair_margin 20
+
+# Margin for repair on the global routes, before and after the last reroute.
+# At 20% four scan input nets of 200 um read up to 7% over the limit when
+# routed. Between the bus rows on M6 the extracted capacitance reaches
+# 0.24 fF/um against the 0.18 fF/um that the estimate uses, so the margin
+# covers 40% more load than the global routes show.
+set route_repair_margin 35
 set final_repair_margin 35
 
 # Hold repair margin in ps, which covers the few ps that flat timing reads
