@@ -51,10 +51,17 @@ fit over the 4,048 routed nets longer than 20 um gives M6 a mean of
 reach 0.235 fF/um at the 90th percentile, because of coupling to their
 neighbours.
 
-The top now repairs slew and capacitance with a 35% margin, before and
-again after the last incremental reroute. The first pass found 35 pins
-(resized 20 cells and put in 30 buffers), and the second found 7 more and
-put in 8 buffers.
+The top now repairs slew and capacitance on its global routes with a 35%
+margin, before and again after the last incremental reroute, while placement
+and the tree keep 20%. The first pass found 35 pins (resized 20 cells and
+put in 30 buffers), and the second found 7 more and put in 8 buffers.
+
+The first commit of this fix raised the top's one margin setting, which
+placement and the tree also read, so a clean build would not have placed
+route-top-11's placement. A repeat from the floorplan showed it at once
+(12,889 cells at placement against 12,735). The global route stage now has a
+margin setting of its own, and the committed flow builds route-top-11 as it
+was run.
 
 Results
 -------
