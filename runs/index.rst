@@ -936,6 +936,26 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,920.2
      - top_route_margins
+   * - route-top-12
+     - basenji_lme
+     - GDS, repeat of route-top-11's flow in a build folder of its own, from placement on
+     - +31.6 (routed)
+     - 0
+     - +5.8 (FF)
+     - 0 (GR)
+     - 0
+     - 2,924.0
+     - top_route_margins
+   * - signoff-top-13
+     - basenji_lme
+     - sign-off, FAIL (levels and record, because the partitions' runs were in another build folder), route-top-12
+     - +48.5 (setup_slack)
+     - 0
+     - +5.8
+     - -
+     - 0
+     - 2,924.0
+     - top_route_margins
 
 Records
 -------

@@ -117,6 +117,47 @@ Every check was run again after the sign-off had ended, and the figures
 above come from that second pass. The row ``flat_timing_hold`` left
 signoff/pending with the two sign-off rows.
 
+Repeat from placement
+---------------------
+
+route-top-12 built the top again with the committed flow in a build folder
+of its own, from placement on (its floorplan, scan, grid and global placement
+stages do not read the margins). Placement and the tree repeat route-top-11.
+The balance stage's global route did not, so the taps read 45.9 ps apart at
+SS and 38.6 ps at FF on the final global routes, as in route-top-8, against
+14.7 and 22.6 ps in route-top-11. Hold repair found 76 endpoints with the
+20 hops at 33 ps and put in 126 buffers. On the routed wires hold stood at
+-6.7 ps at FF before the ECO and +5.8 ps after it. The ECO's 14 swaps all went
+into the tree, and it stopped at 24.2 ps between the taps, with no cell left
+to swap on the channel 3 branch::
+
+   [WARNING FLW-0118] No cell is left to swap on the branch of clk_tap_channel3.
+
+Its sign-off (signoff-top-13) ran from a clone whose build folder was
+route-top-12's. It passed every check of the design and failed two that
+depend on that folder::
+
+   fail lme_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 5.6447, recorded as 243.31 (within 4.87)
+   SIGNOFF FAIL basenji_lme (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The partitions' own sign-off runs lie in the main build folder, so the run
+found no judgement of their GDS and none of their macros' power. With those
+runs linked into the folder, a run of only the power, levels and record
+checks passed all three. signoff-top-13 reads setup +48.5 ps and hold +5.8 ps.
+The project's own checks were not run on route-top-12.
+
+=================================  ====================  ====================
+Figure                             route-top-11          route-top-12
+=================================  ====================  ====================
+Taps on global routes, SS / FF     14.7 / 22.6 ps        45.9 / 38.6 ps
+Hold buffers on global routes      2                     126
+Hold before the ECO, FF            -1.7 ps               -6.7 ps
+Taps after the ECO, SS / FF        13.9 / 19.3 ps        23.3 / 24.2 ps
+Setup, hold in sign-off            +43.2, +3.9 ps        +48.5, +5.8 ps
+Cell area (um2)                    2,920.2               2,924.0
+=================================  ====================  ====================
+
 Not checked
 -----------
 
