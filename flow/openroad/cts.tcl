@@ -152,7 +152,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   utl::warn FLW 73 "Hold repair stopped: $message"
 }
 detailed_placement -max_displacement $legalize_reach
-optimize_mirroring
+if {$mirror_cells} {
+  optimize_mirroring
+}
 check_placement
 
 # Report

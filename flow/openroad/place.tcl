@@ -29,7 +29,9 @@ check_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement -max_displacement $legalize_reach
-optimize_mirroring
+if {$mirror_cells} {
+  optimize_mirroring
+}
 check_placement
 estimate_parasitics -placement
 

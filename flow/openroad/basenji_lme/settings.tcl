@@ -35,6 +35,11 @@ set rough_place_args {-skip_nesterov_place}
 set place_density 0.60
 set legalize_reach {70 27}
 
+# Cells keep the orientation that legalization gives them. On this OpenROAD
+# build, mirroring set a few cells differently from run to run on the same
+# database, and the top's routes and clock taps differed from there on.
+set mirror_cells 0
+
 # Scan chains by clock, at most chain_limit flops each
 set scan_chains {clk {0 1 2 3 4 5 6 7 8} reg_clk {9}}
 set chain_limit 500

@@ -30,6 +30,9 @@ set rough_place_args {}
 set place_density 0.62
 set legalize_reach {27 27}
 
+# Mirror cells after legalization to shorten their nets
+set mirror_cells 1
+
 # Scan chains by clock, at most chain_limit flops each
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11}}
 set chain_limit 500
