@@ -24,12 +24,18 @@ proc clock_tap {iterm} {
   return ""
 }
 
-# Find the flop that drives a scan input, through buffers and inverters
+# Find the flop or scan input port that drives a scan input, through
+# buffers and inverters
 proc scan_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[string match {scan_in*} [$bterm getName]]} {
+          return port
+        }
+      }
       return ""
     }
     set inst [$driver getInst]
@@ -48,6 +54,7 @@ proc scan_source {iterm} {
 # List the clock pins of flops whose scan input comes from a flop under
 # another tap
 set scan_hop_clock_pins {}
+set scan_port_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -57,6 +64,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set tap [clock_tap [$inst findITerm CLK]]
+
+  # Take every clk flop behind a scan input port as well. The port's delays
+  # refer to the taps' mean, so its paths move with the flop's tap when the
+  # ECO balances the routed taps.
+  if {$source eq "port"} {
+    if {$tap ne ""} {
+      lappend scan_hop_clock_pins [sta::find_pin [$inst getName]/CLK]
+      incr scan_port_count
+    }
+    continue
+  }
   set source_tap [clock_tap [$source findITerm CLK]]
   if {$tap eq $source_tap} {
     continue
@@ -67,4 +85,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   lappend scan_hop_clock_pins [sta::find_pin [$inst getName]/CLK]
 }
-utl::info FLW 121 "Found [llength $scan_hop_clock_pins] scan hops between clock taps."
+utl::info FLW 121 "Found [expr {[llength $scan_hop_clock_pins] - $scan_port_count}] scan hops between clock taps and $scan_port_count behind scan input ports."
