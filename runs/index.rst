@@ -956,6 +956,96 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,924.0
      - top_route_margins
+   * - route-lane-8
+     - lme_lane
+     - GDS, make-signoff-3, repeats route-lane-7 exactly
+     - +38.6 (routed)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 1,889.5
+     - clean_signoff
+   * - route-fitter-8
+     - lme_fitter
+     - GDS, make-signoff-3, repeats route-fitter-7 exactly
+     - +14.0 (routed)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 6,315.3
+     - clean_signoff
+   * - signoff-lane-9
+     - lme_lane
+     - sign-off, PASS, route-lane-8
+     - +38.6 (setup_slack)
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 1,889.5
+     - clean_signoff
+   * - signoff-fitter-7
+     - lme_fitter
+     - sign-off, PASS, route-fitter-8
+     - +14.0 (setup_slack)
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 6,315.3
+     - clean_signoff
+   * - route-top-13
+     - basenji_lme
+     - GDS, make-signoff-3, with the tap balance and hold ECO
+     - +40.8 (routed)
+     - 0
+     - +3.5 (FF)
+     - 0 (GR)
+     - 0
+     - 2,920.2
+     - clean_signoff
+   * - signoff-top-14
+     - basenji_lme
+     - sign-off, PASS, route-top-13
+     - +37.7 (setup_slack)
+     - 0
+     - +3.5
+     - -
+     - 0
+     - 2,920.2
+     - clean_signoff
+   * - make-signoff-3
+     - all three
+     - clean checkout of dbf138f to GDS, sign-off of every level (all PASS), own checks (16 passed, 1 failed)
+     - +37.7 (top setup_slack)
+     - 0
+     - +3.5 (top, FF)
+     - 0 (GR)
+     - 0
+     - 2,920.2
+     - clean_signoff
+   * - route-top-14
+     - basenji_lme
+     - GDS, top without mirroring, from placement on, with make-signoff-3's partitions
+     - +24.9 (routed)
+     - 0
+     - -8.7 (SS)
+     - 0 (GR)
+     - 0
+     - 2,922.7
+     - clean_signoff
+   * - signoff-top-15
+     - basenji_lme
+     - sign-off, FAIL (slack, one scan input path), route-top-14, stopped
+     - -
+     - -
+     - -8.3
+     - -
+     - -
+     - 2,922.7
+     - clean_signoff
 
 Records
 -------
@@ -978,4 +1068,5 @@ Records
    strip_ratio
    machine_rebuild
    top_route_margins
+   clean_signoff
    mutants

@@ -122,9 +122,11 @@ Repeat from placement
 
 route-top-12 built the top again with the committed flow in a build folder
 of its own, from placement on (its floorplan, scan, grid and global placement
-stages do not read the margins). Placement and the tree repeat route-top-11.
-The balance stage's global route did not, so the taps read 45.9 ps apart at
-SS and 38.6 ps at FF on the final global routes, as in route-top-8, against
+stages do not read the margins). Placement and the tree repeat route-top-11
+in every reported figure, but the placement's mirroring set 4 ingest flops
+differently (run record Clean sign-off run). The routes differed from the
+balance stage on, and the taps read 45.9 ps apart at SS and 38.6 ps at FF on
+the final global routes, as in route-top-8, against
 14.7 and 22.6 ps in route-top-11. Hold repair found 76 endpoints with the
 20 hops at 33 ps and put in 126 buffers. On the routed wires hold stood at
 -6.7 ps at FF before the ECO and +5.8 ps after it. The ECO's 14 swaps all went

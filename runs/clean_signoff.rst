@@ -1,0 +1,84 @@
+Clean sign-off run
+==================
+
+This record covers a ``make signoff`` from a clean checkout of commit
+dbf138f (make-signoff-3), the cause of the top's run-to-run differences that
+it exposed, and the two top-level runs that followed.
+
+Clean build
+-----------
+
+A fresh clone was built with an empty build folder. The partitions were
+built side by side with ``make -j2 handoff-lme_lane handoff-lme_fitter``,
+and then ``make signoff`` ran sign-off on each level, built the top and ran
+the project's own checks::
+
+   SIGNOFF PASS lme_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS lme_fitter: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS basenji_lme: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check was not applicable in the clone, so it is the one check that
+this run did not make. Both partitions repeat route-lane-7 and
+route-fitter-7 exactly: their netlists are identical, and their parasitics
+differ only in the SPEF's date line (route-lane-8, route-fitter-8,
+signoff-lane-9, signoff-fitter-7).
+
+The top (route-top-13, signoff-top-14) passed with +37.7 ps of setup and
++3.5 ps of hold at FF. Its taps read 14.7 ps apart at SS and 22.6 ps at FF
+on the global routes, as in route-top-11, and 37.0 and 29.0 ps on the routed
+wires before the ECO. The ECO's 12 tree swaps brought them to 16.7 and
+19.8 ps, and its 2 hold swaps closed the last 3 hold misses.
+
+The project's own checks then passed 16 and failed one, the lane's
+utilization (37.4%), which stays open in signoff/pending. Flat timing read
++16.6 ps of setup at SS and +2.7 ps of hold at FF, and every scan chain
+shifted on the routed netlists. The whole run took 3 hours 50 minutes, of
+which the partitions took 46 minutes and the top's sign-off 53.
+
+Where the top's runs part
+-------------------------
+
+route-top-13's placement is identical to route-top-11's, but its clock tree
+database is not. The placement of route-top-12 was not identical either,
+although all three runs started from the same global placement. A dump of
+every instance's place and orientation found the only differences:
+
+=====================  =========================================================
+Runs compared          Differences
+=====================  =========================================================
+placement, 11 and 12   orientation of 4 flops (``u_ingest.data_q[66]`` to ``[69]``)
+tree, 11 and 13        orientation of 3 port hold buffers, and the detailed
+                       placer's log reads ``Mirrored 4912 instances`` against 4914
+=====================  =========================================================
+
+Both come from ``optimize_mirroring``, the last step of the placement and
+tree stages. Two more runs of the placement stage on the same global
+placement gave route-top-11's database, so the step differs only now and
+then. The balance stage run twice on route-top-12's tree gave identical
+databases, and the global route stage had already repeated on one balance
+database, so every later difference follows from those few orientations.
+
+The top now keeps the orientations that legalization gives (setting
+``mirror_cells``), and the partitions still mirror. Without mirroring, the
+placement and tree stages gave identical databases in two runs each, and so
+did the balance stage run again on the new flow's tree.
+
+Top without mirroring
+---------------------
+
+route-top-14 is the first top of the new flow, built with the partitions of
+make-signoff-3. Its taps read 75.1 ps apart at SS and 43.5 ps at FF on the
+global routes, and 65.7 and 36.2 ps on the routed wires, because the
+channel 0 tap came out about 50 ps early. The ECO swapped three cells of that
+branch, which moved channel 0 49 ps later and left one hold miss that no swap
+could reach. Sign-off (signoff-top-15) failed the slack class in both modes
+and was stopped::
+
+   fail hold/shift/SS: -0.008349 ns (at least 0), scan_in[7] to u_ingest_stage0.out_data[15]_reg/SI; 1 of 10361 endpoints miss
+   fail hold/shift/FF: -0.006577 ns (at least 0), scan_in[7] to u_ingest_stage0.out_data[15]_reg/SI; 1 of 10361 endpoints miss
+
+The scan input ports' delays refer to the taps' mean, so a path from
+``scan_in`` moves with its flop's tap as much as a scan hop between taps
+does. The global route stage now holds the nine clk flops behind scan input
+ports to the hops' 33 ps of hold uncertainty during repair, with the 20 hops
+between taps.
