@@ -276,7 +276,15 @@ and that skew moves by up to about 30 ps from the global routes to the routed
 wires. The flow therefore times these hops with 33 ps of hold uncertainty in
 place of the SDC's 8 ps while it repairs hold on the global routes.
 flow/openroad/basenji_lme/scan_hops.tcl finds them by tracing each scan
-input back to its flop and each clock pin back to its tap.
+input back to its flop and each clock pin back to its tap. It also takes the
+nine clk flops that a scan input port feeds, because the ports' delays refer
+to the taps' mean, and the ECO's tap balance moves a tap by up to about
+50 ps from it.
+
+The top keeps the cell orientations that legalization gives, where the
+partitions mirror cells to shorten their nets. In the top the mirroring step
+set a few cells differently from run to run on the same database, and every
+later stage differed from there on.
 
 Between the bus rows the extracted capacitance of an M6 wire reaches
 0.24 fF/um, where the estimate uses 0.18 fF/um, so the top repairs slew and

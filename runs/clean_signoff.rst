@@ -72,7 +72,7 @@ global routes, and 65.7 and 36.2 ps on the routed wires, because the
 channel 0 tap came out about 50 ps early. The ECO swapped three cells of that
 branch, which moved channel 0 49 ps later and left one hold miss that no swap
 could reach. Sign-off (signoff-top-15) failed the slack class in both modes
-and was stopped::
+and was stopped, with -9.4 ps at TT as the worst::
 
    fail hold/shift/SS: -0.008349 ns (at least 0), scan_in[7] to u_ingest_stage0.out_data[15]_reg/SI; 1 of 10361 endpoints miss
    fail hold/shift/FF: -0.006577 ns (at least 0), scan_in[7] to u_ingest_stage0.out_data[15]_reg/SI; 1 of 10361 endpoints miss
@@ -82,3 +82,61 @@ The scan input ports' delays refer to the taps' mean, so a path from
 does. The global route stage now holds the nine clk flops behind scan input
 ports to the hops' 33 ps of hold uncertainty during repair, with the 20 hops
 between taps.
+
+Scan input ports held
+---------------------
+
+route-top-15 routed route-top-14's balance database again with this margin.
+Hold repair on the global routes put in 9 more buffers than in route-top-14,
+and the taps read as they did there. The ECO made the same three tree swaps
+and two hold swaps, and left no hold miss::
+
+   Tap arrivals after 3 swaps
+     ss max: 564.6 574.0 561.0 580.1 572.5 567.9, spread 19.1 ps
+     ff max: 373.7 382.4 372.2 382.9 384.5 388.0, spread 15.8 ps
+   Corner ss: setup worst slack 27.0 ps, total 0.0 ps; hold worst slack 5.5 ps, total 0.0 ps
+   Corner ff: setup worst slack 231.4 ps, total 0.0 ps; hold worst slack 4.9 ps, total 0.0 ps
+
+Its sign-off (signoff-top-16) passed every check but ``record``, because
+runs/signoff.csv still held signoff-top-9's setup slack::
+
+   fail setup_slack_ns: 0.025785, recorded as 0.051454 (within 0.02)
+
+A second run with ``--record`` (signoff-top-17) wrote this run's figures to
+the file::
+
+   SIGNOFF PASS basenji_lme: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's own checks on route-top-15 passed 16 and failed the lane's
+utilization, as in make-signoff-3. Flat timing read +11.7 ps of setup at SS
+and +2.8 ps of hold at FF, and the taps 19.1 ps apart at SS and 15.8 ps at
+FF.
+
+=================================  ====================  ====================  ====================
+Figure                             route-top-13          route-top-14          route-top-15
+=================================  ====================  ====================  ====================
+Flow                               dbf138f, mirroring    no mirroring          no mirroring, ports held
+Sign-off                           signoff-top-14, PASS  signoff-top-15, FAIL  signoff-top-17, PASS
+Setup slack, worst                 +37.7 ps              +24.9 ps (routed)     +25.8 ps
+Hold slack, worst                  +3.5 ps at FF         -9.4 ps at TT         +3.7 ps at TT
+Taps on global routes, SS / FF     14.7 / 22.6 ps        75.1 / 43.5 ps        75.1 / 43.5 ps
+Taps after the ECO, SS / FF        16.7 / 19.8 ps        19.3 / 15.2 ps        19.1 / 15.8 ps
+Port register skew                 17.4 ps               -                     16.4 ps
+Cell area (um2)                    2,920.2               2,922.7               2,923.4
+=================================  ====================  ====================  ====================
+
+The setup figures of route-top-14 come from the ECO's report, because its
+sign-off was stopped. The worst setup path of route-top-15 runs from
+``s_axis_tdata[217]`` to its port register at SS.
+
+Not checked
+-----------
+
+Only the placement, tree and balance stages were run twice on the new flow.
+The global route stage repeated once on one balance database before this
+record, and the detailed router repeats in the partitions, but neither was
+run twice on route-top-15's inputs. No clean ``make signoff`` has been run on
+the present flow. The taps of route-top-14 and route-top-15 still read 75 ps
+apart on their final global routes, after the balance stage had added 16
+delay buffers on its own global route. The branch hops route differently in
+the two global routes, and the cause was not traced.

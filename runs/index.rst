@@ -1041,10 +1041,40 @@ the count. The sign-off runs' deck markers are in their records.
      - sign-off, FAIL (slack, one scan input path), route-top-14, stopped
      - -
      - -
-     - -8.3
+     - -9.4 (TT)
      - -
      - -
      - 2,922.7
+     - clean_signoff
+   * - route-top-15
+     - basenji_lme
+     - GDS, route-top-14's balance database with the scan input ports' flops held to the hop uncertainty
+     - +27.0 (routed)
+     - 0
+     - +4.9 (FF)
+     - 0 (GR)
+     - 0
+     - 2,923.4
+     - clean_signoff
+   * - signoff-top-16
+     - basenji_lme
+     - sign-off, FAIL (record only, setup slack against signoff-top-9's), route-top-15
+     - +25.8 (setup_slack)
+     - 0
+     - +3.7
+     - -
+     - 0
+     - 2,923.4
+     - clean_signoff
+   * - signoff-top-17
+     - basenji_lme
+     - sign-off with --record, PASS, route-top-15
+     - +25.8 (setup_slack)
+     - 0
+     - +3.7
+     - -
+     - 0
+     - 2,923.4
      - clean_signoff
 
 Records

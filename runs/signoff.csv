@@ -1,18 +1,18 @@
 name,figure,value
 basenji_lme,bench_cycles_per_tile,256
-basenji_lme,cell_area_um2,2913.29
+basenji_lme,cell_area_um2,2923.36
 basenji_lme,core_area_um2,59806.2
 basenji_lme,die_area_um2,60154.8
 basenji_lme,excepted_endpoints,960
 basenji_lme,exceptions,16
-basenji_lme,hold_slack_ns,0.004213
+basenji_lme,hold_slack_ns,0.003743
 basenji_lme,max_delays_ns,11
 basenji_lme,period_ns,1
-basenji_lme,power_mw,243.308
-basenji_lme,setup_slack_ns,0.051454
+basenji_lme,power_mw,243.364
+basenji_lme,setup_slack_ns,0.025785
 basenji_lme,synth_cells,10425
 basenji_lme,timed_endpoints,21230
-basenji_lme,wire_length_um,373144
+basenji_lme,wire_length_um,372728
 lme_fitter,bench_cycles_per_tile,256
 lme_fitter,cell_area_um2,6315.3
 lme_fitter,core_area_um2,12415.1
