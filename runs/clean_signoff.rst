@@ -129,14 +129,43 @@ The setup figures of route-top-14 come from the ECO's report, because its
 sign-off was stopped. The worst setup path of route-top-15 runs from
 ``s_axis_tdata[217]`` to its port register at SS.
 
+Where the taps move
+-------------------
+
+The taps of route-top-14 and route-top-15 read 75 ps apart on their final
+global routes, after the balance stage had added 16 delay buffers on its own
+global route. A scratch run (tap-trace-1) routed route-top-15's tree once
+more as the balance stage does, with 4 threads, and listed every hop from
+the clock port to each tap with its routed length. One hop accounts for the
+difference. In the balance stage's route, ``clk_branch_channel0_0`` runs
+185.3 um over a span of 98.5 um, 71.8 um of it on M5, and its wire takes
+41.7 ps at SS where the first hops of the other branches, of the same span,
+take 12.0 to 13.3 ps::
+
+   [INFO GRT-0237] Net clk_branch_channel0_0 global route wire length: 185.25um
+           Layer M5   : 71.82um
+           Layer M6   : 100.32um
+           Layer M7   : 13.11um
+
+The channel 0 tap is therefore the latest there (79.6 ps after the east tap
+in tap-trace-1, 75.1 ps in the stage's own report), and it gets no delay
+buffer while the other five get one to five. The final global route lays
+the same net straight on M6 and M7 (98.6 and 16.0 um in its guides) and the
+detailed router follows it (114.0 um), so the channel 0 tap arrives 55 ps
+before the others on the routed wires, and the ECO's three swaps on that
+branch close the gap. Why the first route takes the detour and the second
+does not was not found. The two databases differ only in the 16 delay
+buffers and the cells that legalization moved for them.
+
+The record Top routes, taps and power grid lists the other ways of placing
+these buffers that were tried. Each of them moved a branch hop or broke hold
+on the routed wires, so the flow keeps the balance stage and the ECO.
+
 Not checked
 -----------
 
 Only the placement, tree and balance stages were run twice on the new flow.
 The global route stage repeated once on one balance database before this
 record, and the detailed router repeats in the partitions, but neither was
-run twice on route-top-15's inputs. No clean ``make signoff`` has been run on
-the present flow. The taps of route-top-14 and route-top-15 still read 75 ps
-apart on their final global routes, after the balance stage had added 16
-delay buffers on its own global route. The branch hops route differently in
-the two global routes, and the cause was not traced.
+run twice on route-top-15's inputs. No clean ``make signoff`` had been run on
+the present flow when route-top-15 was made.

@@ -1076,6 +1076,16 @@ the count. The sign-off runs' deck markers are in their records.
      - 0
      - 2,923.4
      - clean_signoff
+   * - tap-trace-1
+     - basenji_lme
+     - global route of route-top-15's tree as the balance stage makes it, scratch, 4 threads, hops listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_signoff
 
 Records
 -------
