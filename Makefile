@@ -22,13 +22,23 @@ MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_128x64
 RTL := $(wildcard rtl/*.sv)
 
 # Unpack the slow-corner LVT cells and the macros for Yosys and ABC
+# Each file is written under a private name and then renamed, because the
+# partitions' hand-off builds run as separate makes and can unpack at once.
 $(SYNTH_LIB)/.unpacked:
 	mkdir -p $(SYNTH_LIB)
+	set -e; \
 	for group in AO INVBUF OA SIMPLE; do \
-	  zcat $(KIT_LIB)/asap7sc7p5t_$${group}_LVT_SS_nldm_*.lib.gz > $(SYNTH_LIB)/asap7sc7p5t_$${group}_LVT_SS_nldm.lib; \
+	  target=$(SYNTH_LIB)/asap7sc7p5t_$${group}_LVT_SS_nldm.lib; \
+	  zcat $(KIT_LIB)/asap7sc7p5t_$${group}_LVT_SS_nldm_*.lib.gz > $$target.$$$$; \
+	  mv -f $$target.$$$$ $$target; \
+	done; \
+	target=$(SYNTH_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm.lib; \
+	cp -f $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $$target.$$$$; \
+	mv -f $$target.$$$$ $$target; \
+	for macro in $(MACROS); do \
+	  cp -f $(KIT_LIB)/$$macro.lib $(SYNTH_LIB)/$$macro.lib.$$$$; \
+	  mv -f $(SYNTH_LIB)/$$macro.lib.$$$$ $(SYNTH_LIB)/$$macro.lib; \
 	done
-	cp $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SYNTH_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm.lib
-	for macro in $(MACROS); do cp $(KIT_LIB)/$$macro.lib $(SYNTH_LIB)/; done
 	touch $@
 
 # Yosys runs on one thread. TMPDIR is short because ABC can hang on a long one.
