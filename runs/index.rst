@@ -1086,6 +1086,86 @@ the count. The sign-off runs' deck markers are in their records.
      - -
      - -
      - clean_signoff
+   * - route-lane-9
+     - lme_lane
+     - GDS, make-signoff-4, the tree stage mirrors one cell differently from route-lane-8
+     - +38.9 (routed)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 1,890.8
+     - present_flow_signoff
+   * - route-fitter-9
+     - lme_fitter
+     - GDS, make-signoff-4, repeats route-fitter-8 exactly
+     - +14.0 (routed)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 6,315.3
+     - present_flow_signoff
+   * - signoff-lane-10
+     - lme_lane
+     - sign-off, PASS, route-lane-9
+     - +38.9 (setup_slack)
+     - 0
+     - +6.6
+     - -
+     - 0
+     - 1,890.8
+     - present_flow_signoff
+   * - signoff-fitter-8
+     - lme_fitter
+     - sign-off, PASS, route-fitter-9
+     - +14.0 (setup_slack)
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 6,315.3
+     - present_flow_signoff
+   * - route-top-16
+     - basenji_lme
+     - GDS, make-signoff-4, with the tap balance and hold ECO
+     - +17.0 (routed)
+     - 0
+     - -14.5 (FF, ECO session)
+     - 0 (GR)
+     - 0
+     - 2,914.4
+     - present_flow_signoff
+   * - signoff-top-18
+     - basenji_lme
+     - sign-off, FAIL (slack: 2 hold paths at FF; clocks: 1 pin's slew at TT), route-top-16
+     - +15.7 (setup_slack)
+     - 0
+     - -4.1
+     - -
+     - 0
+     - 2,914.4
+     - present_flow_signoff
+   * - make-signoff-4
+     - all three
+     - clean checkout of 42d02af to GDS, sign-off of every level (partitions PASS, top FAIL), own checks (14 passed, 3 failed)
+     - +15.7 (top setup_slack)
+     - 0
+     - -4.1 (top, FF)
+     - 0 (GR)
+     - 0
+     - 2,914.4
+     - present_flow_signoff
+   * - mirror-lane-1
+     - lme_lane
+     - GDS and sign-off without mirroring, scratch, FAIL (routing: 2 M4 shorts)
+     - +50.3 (setup_slack)
+     - 0
+     - +6.1
+     - 0 (GR)
+     - 2
+     - 1,862.9
+     - present_flow_signoff
 
 Records
 -------
@@ -1109,4 +1189,5 @@ Records
    machine_rebuild
    top_route_margins
    clean_signoff
+   present_flow_signoff
    mutants
