@@ -10,6 +10,7 @@ BUILD_ROOT ?= build
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .DEFAULT_GOAL := synth
 
@@ -141,13 +142,20 @@ handoff: $(foreach level,lme_lane lme_fitter basenji_lme,handoff-$(level))
 	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --build-root $(BUILD_ROOT) \
 	  lme_lane lme_fitter basenji_lme
 
-# Sign-off of every level, partitions first, then the project's own checks
+# Sign-off of every level, partitions first, then the project's own checks.
+# The partitions build side by side, and their sign-off runs beside the top's
+# build, which starts only once both partitions are built because it would
+# otherwise rebuild them itself.
 signoff-%: handoff-%
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff:
 	@status=0; \
-	for target in signoff-lme_lane signoff-lme_fitter signoff-basenji_lme own-checks; do \
+	echo "signoff: lme_lane, lme_fitter and the top's synthesis"; \
+	$(MAKE) --no-print-directory -j3 handoff-lme_lane handoff-lme_fitter $(BUILD_ROOT)/basenji_lme/1_synth.v || status=1; \
+	echo "signoff: signoff-lme_lane, signoff-lme_fitter and the top's build"; \
+	$(MAKE) --no-print-directory -j3 -k signoff-lme_lane signoff-lme_fitter handoff-basenji_lme || status=1; \
+	for target in signoff-basenji_lme own-checks; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

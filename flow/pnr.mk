@@ -9,9 +9,9 @@ OPENROAD ?= openroad -exit -no_init -no_splash
 PNR_DIR := flow/openroad
 PARTITIONS := lme_lane lme_fitter
 
-# Levels whose routed database goes through the hold ECO before the final
-# stage. The ECO swaps cells to their RVT twins and leaves the routing alone,
-# because a detailed route of an edited routed database crashed on the lane
+# Levels whose routed database goes through the timing ECO before the final
+# stage. The ECO swaps cells to their RVT or SLVT twins and leaves the routing
+# alone, because a detailed route of an edited routed database crashed on the lane
 # and on the top.
 ECO_LEVELS := basenji_lme
 ROUTED_ODB = $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
@@ -84,12 +84,14 @@ $(BUILD)/6_final.odb: $(ROUTED_ODB) $(PNR_DIR)/final.tcl $(PNR_DIR)/picture.py
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PNR_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_128x64,$(KIT_LEF)/$(macro).lef) $(PNR_ABSTRACTS)
 
 # Stream out the layout with the cells' and partitions' GDS. The macros have
 # no layout in the kit, so their cells stay empty.
 GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds)
 GDS_PARTITIONS := $(if $(filter basenji_lme,$(LEVEL)),$(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/6_final.gds))
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(GDS_PARTITIONS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

@@ -32,6 +32,11 @@ set corner [lindex $corners 0]
 write_timing_model -scene $corner -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
 utl::info FLW 60 "Wrote the $corner timing view of $level."
 
+# Mean clk arrival at the registers in ps, for the top's flat reference
+set clock_file [open $abstract_dir/${level}_$corner.clock w]
+puts $clock_file [format %.2f [mean_clock_arrival clk]]
+close $clock_file
+
 # Outline, pins and an obstruction over every layer the partition uses
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef

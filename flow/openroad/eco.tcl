@@ -1,4 +1,4 @@
-# Tap balance and hold ECO on the routed database
+# Tap balance and timing ECO on the routed database
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -168,74 +168,176 @@ utl::info FLW 119 "The tap balance swapped [llength $balance_swaps] cells, for a
 puts $report "Tap arrivals after [llength $balance_swaps] swaps"
 puts $report [join $lines \n]
 
-# Hold target in ps, and the setup slack in ps that a cell needs before it
-# is swapped. Input port paths also get the reference offset, which sign-off
-# reads on them and this session does not.
+# Margins in ps. A setup miss is repaired to the setup margin and a hold miss
+# to the hold margin, and a cell is swapped only where the other check keeps
+# its room. A twin moves a cell's delay by under 10 ps at SS, so the rooms
+# leave more than twice that. Port paths also get the reference offset, which
+# sign-off reads on them and this session does not: the lead for input port
+# hold and output port setup, the lag for input port setup.
+set eco_setup_margin 3.0
 set eco_hold_margin 3.0
-set eco_setup_room 40.0
-set port_offset [port_reference_offset]
+set eco_setup_room 25.0
+set eco_hold_room 10.0
+set port_lead [port_reference_offset lead]
+set port_lag [port_reference_offset lag]
 
-# Swap LVT buffers and inverters on each hold miss to their RVT twins. The
-# twins have the same outline and pins and differ only in the implant layer,
-# so the swap moves no pin and the routing stands. Each round swaps, on every
-# path that still misses, the cell with the most setup slack.
-proc swap_candidate {pins} {
+# Flat timing refers the ports to the mean clk arrival over the registers of
+# both levels, where a partition's registers count at its clock pin plus the
+# mean arrival that its abstract stage wrote. The top's gated output registers
+# arrive early and pull the top's own mean ahead of that, so the input ports'
+# setup target also covers the reference register's lag behind the flat mean.
+proc partition_mean {partition corner} {
+  set stream [open $::env(BUILD_ROOT)/$partition/abstract/${partition}_$corner.clock]
+  set mean [string trim [read $stream]]
+  close $stream
+  return [expr {$mean * 1e-12}]
+}
+
+proc register_count {partition} {
+  set netlist [open $::env(BUILD_ROOT)/$partition/6_final.v]
+  set count [regexp -all -line {^\s*(SDF|DFF)\S*_ASAP7_75t_\S+\s} [read $netlist]]
+  close $netlist
+  return $count
+}
+
+proc flat_reference_lag {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set reference ""
+  foreach key [array names ::clock_arrival::chosen clk,*] {
+    set reference $::clock_arrival::chosen($key)
+  }
+  if {$reference eq "" || [dict size $pins] == 0} {
+    utl::error FLW 120 "No clk reference register or registers to take the flat mean over."
+  }
+  set counts [dict create]
+  foreach partition $::level_partitions {
+    dict set counts $partition [register_count $partition]
+  }
+  set lag 0.0
+  foreach corner $::corners {
+    set total [expr {[dict get $means $corner] * [dict size $pins]}]
+    set count [dict size $pins]
+    foreach inst [$::block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master ni $::level_partitions} {
+        continue
+      }
+      set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
+      set time [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk $corner] + [partition_mean $master $corner]}]
+      set total [expr {$total + [dict get $counts $master] * $time}]
+      incr count [dict get $counts $master]
+    }
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] clk $corner]
+    set lag [expr {max($lag, ($total / $count - $arrival) * 1e12)}]
+  }
+  return $lag
+}
+# The estimate read the flat mean 11.4 ps early on route-top-17, so the lag
+# gets that error and a few ps more
+set flat_lag_error 15.0
+set flat_lag [flat_reference_lag]
+puts $report [format "Reference offsets on port paths: lead %.1f ps, lag %.1f ps, lag behind the flat mean %.1f ps" \
+  $port_lead $port_lag $flat_lag]
+set port_lag [expr {max($port_lag, $flat_lag + $flat_lag_error)}]
+
+# Twin of a logic cell in one flavour, or nothing. The kit's fast RVT view of
+# the XOR, XNOR and half adder cells lacks arcs that its slow view has, so
+# those cells keep their flavour.
+proc twin_of {inst suffix} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_L$} $master] || [regexp {^(SDF|DFF|DHL|DLL|ICG|HA|XNOR2|XOR2)} $master]} {
+    return ""
+  }
+  set twin [regsub {_L$} $master _$suffix]
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [sta::find_liberty_cell $twin] in {"" NULL}} {
+    return ""
+  }
+  return $twin
+}
+
+# Cell on a path to swap: the one with the most room on the other check
+proc swap_candidate {pins suffix room_property room} {
   set best ""
-  set best_room $::eco_setup_room
+  set best_room $room
   foreach pin $pins {
     if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
       continue
     }
     set db_inst [sta::sta_to_db_inst [$pin instance]]
-    if {![regexp {^(BUF|INV|HB)[^_]*_ASAP7_75t_L$} [[$db_inst getMaster] getName]]} {
+    if {[string match clk* [$db_inst getName]] || [twin_of $db_inst $suffix] eq ""} {
       continue
     }
-    set room [get_property $pin slack_max]
-    if {$room > $best_room} {
+    set pin_room [get_property $pin $room_property]
+    if {$pin_room > $best_room} {
       set best $db_inst
-      set best_room $room
+      set best_room $pin_room
     }
   }
   return $best
 }
 
-set swapped $balance_swaps
-set limit [expr {$eco_hold_margin + $port_offset}]
-for {set round 0} {$round < 8} {incr round} {
-  # Copy out each path before any other timing query, and choose every swap
-  # of the round before making any, because both can invalidate the paths
+# Paths that miss a check, each as its pins. Port paths are searched apart,
+# because a thousand scan paths can read less hold slack than the port target.
+# Every path is copied out before any other timing query, which can
+# invalidate it.
+proc timing_misses {delay margin} {
+  set input_margin [expr {$margin + ($delay eq "max" ? $::port_lag : $::port_lead)}]
+  set output_margin [expr {$margin + ($delay eq "max" ? $::port_lead : 0.0)}]
+  set searches [list {} $margin [list -from [all_inputs -no_clocks]] $input_margin \
+    [list -to [all_outputs]] $output_margin]
   set misses {}
   sta::delays_invalid
-  foreach corner $corners {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $limit] {
-      set target [expr {[[get_property $path_end startpoint] is_top_level_port] ? $limit : $eco_hold_margin}]
-      if {[get_property $path_end slack] < $target} {
+  foreach corner $::corners {
+    foreach {ends limit} $searches {
+      foreach path_end [find_timing_paths {*}$ends -path_delay $delay -corner $corner -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $limit] {
         lappend misses [lmap point [get_property $path_end points] {get_property $point pin}]
       }
     }
   }
-  set chosen [dict create]
-  foreach pins $misses {
-    set inst [swap_candidate $pins]
-    if {$inst ne ""} {
-      dict set chosen [$inst getName] [regsub {_L$} [[$inst getMaster] getName] _R]
+  return $misses
+}
+
+# Swap cells on every miss of one check, a cell a path in each round, and
+# choose every swap of a round before making any
+proc repair_misses {delay margin suffix room_property room label} {
+  set swaps {}
+  for {set round 0} {$round < 16} {incr round} {
+    set misses [timing_misses $delay $margin]
+    set chosen [dict create]
+    foreach pins $misses {
+      set inst [swap_candidate $pins $suffix $room_property $room]
+      if {$inst ne ""} {
+        dict set chosen [$inst getName] [twin_of $inst $suffix]
+      }
+    }
+    dict for {name twin} $chosen {
+      replace_cell $name $twin
+      lappend swaps "$name $twin"
+    }
+    utl::info FLW 110 "$label round $round found [llength $misses] misses and swapped [dict size $chosen] cells."
+    if {[dict size $chosen] == 0} {
+      break
     }
   }
-  dict for {name twin} $chosen {
-    replace_cell $name $twin
-    lappend swapped "$name $twin"
-  }
-  utl::info FLW 110 "Round $round found [llength $misses] hold misses and swapped [dict size $chosen] cells."
-  if {[dict size $chosen] == 0} {
-    break
-  }
+  return $swaps
 }
+
+# Speed up cells on setup misses with their SLVT twins, where hold keeps room
+# for the change, then slow cells on hold misses with their RVT twins, where
+# setup keeps room. Hold room counts the input ports' lead too.
+set setup_swaps {}
+if {"SLVT" in $eco_twin_flavours} {
+  set setup_swaps [repair_misses max $eco_setup_margin SL slack_min \
+    [expr {$eco_hold_margin + $eco_hold_room + $port_lead}] Setup]
+}
+set hold_swaps [repair_misses min $eco_hold_margin R slack_max $eco_setup_room Hold]
+set swapped [concat $balance_swaps $setup_swaps $hold_swaps]
 
 # Time the whole design again, because the incremental update after the
 # swaps left stale setup slack at both corners
 sta::delays_invalid
-puts $report "After the ECO, [llength $swapped] cells swapped to RVT, [llength $balance_swaps] of them in the tree"
+puts $report "After the ECO, [llength $swapped] cells swapped: [llength $balance_swaps] in the tree and [llength $hold_swaps] on hold misses to RVT, [llength $setup_swaps] on setup misses to SLVT"
 puts $report [join [slack_lines] \n]
 foreach entry $swapped {
   puts $report "  $entry"

@@ -21,12 +21,15 @@ foreach net [$block getNets] {
 utl::info FLW 90 "Renamed $renamed nets that shared an instance's name."
 
 # Fill the rows, with decaps first, and join every new cell to the supplies.
-# The RVT fill goes beside the cells that the hold ECO swapped, whose implant
-# differs.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The RVT and SLVT fill goes beside the cells that the ECO swapped, whose
+# implant differs.
+set fill_masters {}
+foreach flavour [concat L R [expr {"SLVT" in $eco_twin_flavours ? "SL" : ""}]] {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fill_masters ${fill}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
 check_placement
 global_connect
 write_db $build/6_final.odb

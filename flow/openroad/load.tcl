@@ -14,6 +14,12 @@ set_thread_count $threads
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+if {![info exists eco_twin_flavours]} {
+  set eco_twin_flavours {}
+}
+if {"SLVT" in $eco_twin_flavours} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach macro $level_macros {
   lappend lef_files $platform/lef/$macro.lef
 }
@@ -38,6 +44,15 @@ foreach corner $corners {
   # Read the RVT buffers for the ports' driving cell only
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 
+  # Read the ECO's twins of the logic cells
+  foreach flavour $eco_twin_flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      if {$flavour ne "RVT" || $group ne "INVBUF"} {
+        read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_2*.lib.gz]] 0]
+      }
+    }
+  }
+
   # The macros have a typical view only, which the SDC derates
   foreach macro $level_macros {
     read_liberty -corner $corner $lib_dir/$macro.lib
@@ -52,6 +67,9 @@ proc read_constraints {sdc} {
   # Keep repair away from RVT, from flops without a scan twin and from the
   # platform's narrow cells, which crowd the rows
   set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DFFASRHQN*}
+  if {"SLVT" in $::eco_twin_flavours} {
+    set_dont_use {*_ASAP7_75t_SL}
+  }
 
   utl::redirectStringBegin
   set failed [catch {read_sdc $sdc} message]
@@ -105,8 +123,8 @@ proc free_test_pins {} {
 # nearest every corner's mean clock arrival. Sign-off times one corner at a
 # time and takes the register nearest that corner's mean, so its port paths
 # launch earlier by this register's lead on the mean. Return the largest lead
-# in ps over the clocks and corners.
-proc port_reference_offset {} {
+# in ps over the clocks and corners, or with lag the largest lag.
+proc port_reference_offset {{side lead}} {
   if {![array exists ::clock_arrival::chosen]} {
     utl::error FLW 5 "The constraints name no reference register for the input delays."
   }
@@ -118,10 +136,23 @@ proc port_reference_offset {} {
     set times [::clock_arrival::at_vertex $vertex rise 1]
     foreach corner $::corners {
       set lead [expr {[dict get $times $clock $corner] * 1e12 - [mean_clock_arrival $clock $corner]}]
-      set offset [expr {max($offset, $lead)}]
+      set offset [expr {max($offset, $side eq "lag" ? -$lead : $lead)}]
     }
   }
   return $offset
+}
+
+# Each partition's own insertion delay, midway between its shortest and
+# longest clock path in its timing view
+proc insertion {partition corner} {
+  set view [open $::env(BUILD_ROOT)/$partition/abstract/${partition}_$corner.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> shortest]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> longest]} {
+    utl::error FLW 101 "No clock tree path in the $corner view of $partition."
+  }
+  return [expr {($shortest + $longest) / 2 * 1e-12}]
 }
 
 # Leave part of each routing layer's capacity to detailed routing. The top's

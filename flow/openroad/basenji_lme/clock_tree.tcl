@@ -300,19 +300,6 @@ free_test_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each partition's own insertion delay, midway between its shortest and
-# longest clock path in its timing view
-proc insertion {partition corner} {
-  set view [open $::env(BUILD_ROOT)/$partition/abstract/${partition}_$corner.lib]
-  set text [read $view]
-  close $view
-  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> shortest]
-      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> longest]} {
-    utl::error FLW 101 "No clock tree path in the $corner view of $partition."
-  }
-  return [expr {($shortest + $longest) / 2 * 1e-12}]
-}
-
 # Measure each tap, the top's ungated and gated flops under it and each
 # partition's registers at one corner, as four lists by tap. A gated flop
 # belongs to the region that it is placed in.

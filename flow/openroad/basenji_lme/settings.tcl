@@ -87,6 +87,11 @@ set hold_margin 10
 set scan_hop_hold_uncertainty 63
 set scan_port_hold_margin 55
 
+# Twins that the routed ECO may swap a logic cell to. A twin has the same
+# outline and pins, so the routing stands. RVT slows a cell on a hold miss and
+# SLVT speeds one on a setup miss, within the requirements' 32% SLVT share.
+set eco_twin_flavours {RVT SLVT}
+
 # Hold buffers allowed, in percent of the level's instances
 set hold_buffer_percent 40
 
