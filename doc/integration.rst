@@ -561,7 +561,10 @@ Wire delay is the same at SS and FF while cell delay is not, so the flow
 balances the sum of the SS and FF arrivals, measures the taps again on a
 first global route and adds delay buffers ahead of the early ones. A
 scripted ECO on the routed database then swaps cells of the earliest branch
-to their RVT twins until the taps are within 20 ps. The record Clean sign-off
+to their RVT twins until the taps are within 20 ps. The same ECO then swaps
+cells on setup misses to their SLVT twins and cells on hold misses to their
+RVT twins, which leaves the routing as it is (run record Top port paths and
+the timing ECO). The record Clean sign-off
 of the present flow describes how this moved the channel 0 tap in
 route-top-16. Before it balances the tree, the flow splits every leaf whose
 flops span more than twice the 30 um cluster span into groups along y, each

@@ -1319,6 +1319,26 @@ Records
      - 0
      - 2,930.4
      - tall_strip
+   * - eco-top-1
+     - basenji_lme
+     - the timing ECO on route-top-17's routed database, 9 SLVT and 115 RVT swaps, then the final stage
+     - +19.4 (ECO), -1.1 (final)
+     - 0.0
+     - +8.7 (FF)
+     - -
+     - 0
+     - 2,930.4
+     - port_eco
+   * - signoff-top-20
+     - basenji_lme
+     - sign-off timing groups only (--only timing) on eco-top-1, slack fails only on the two pending rows left with nothing under them
+     - +28.3
+     - 0.0
+     - +3.9 (FF)
+     - -
+     - -
+     - 2,930.4
+     - port_eco
 
 .. toctree::
 
@@ -1341,4 +1361,5 @@ Records
    clean_signoff
    present_flow_signoff
    tall_strip
+   port_eco
    mutants
