@@ -10,14 +10,12 @@ north or south edge. What you see at the ports and registers is specified in
 the interface specification, and the floorplan and clocking in the design
 plan.
 
-The design is not signed off. The strip was reshaped to 5:1 after the build
-make-signoff-4, and most figures below still come from that build at the
-earlier 562.194 by 107 um outline (route-lane-9, route-fitter-9 and
-route-top-16, with signoff-lane-10, signoff-fitter-8 and signoff-top-18). The
-figures of the first build in the 5:1 strip (route-lane-11, route-fitter-11
-and route-top-17) are in the README and in the run record Repeatable
-partitions and a taller 5:1 strip, and the release run renews the rest. Every
-figure below names the run that made it. The SRAMs have typical-only timing
+The figures below come from release 1.0, the clean ``make signoff`` of
+commit ed13fc2 (make-signoff-5: route-lane-12, route-fitter-13 and
+route-top-18, with signoff-lane-12, signoff-fitter-11 and signoff-top-21).
+Both partitions pass sign-off, and the top passes every check but its die
+area goal, which the lane's width sets. Every figure below names the run
+that made it. The SRAMs have typical-only timing
 views and the top is timed against the partitions' timing views, so a figure
 that rests on either is marked as an estimate.
 
@@ -71,7 +69,7 @@ not from the LEF. The top's timing views rest on the partitions' timing
 views and are estimates.
 
 The top places each partition from its abstract and timing views, in R0 with
-its south edge on the die edge (route-top-17):
+its south edge on the die edge (route-top-18):
 
 ========  ==========  ===============  ===============
 Instance  Cell        Lower left (um)  Size (um)
@@ -145,8 +143,8 @@ next to their register, at most about 21 um away (the west region's width).
 Tap offset. A budget counts from the mean clock arrival at the partition's
 registers, while the top register on the same path hangs from another tap of
 the top's tree. The taps may be up to 30 ps apart, so half of that, 15 ps, is
-added to each maximum and taken from each minimum. On route-top-16 the taps
-read 23.7 ps apart at SS and 22.9 ps at FF (make-signoff-4, own checks
+added to each maximum and taken from each minimum. On route-top-18 the taps
+read 16.0 ps apart at SS and 15.7 ps at FF (make-signoff-5, own checks
 port-skew), within that allowance.
 
 The element delays below are estimates from the kit's LVT Liberty and the
@@ -286,9 +284,10 @@ Ports                                       Clock    Max     Min
 Flat timing reads every level's routed netlist and the sign-off parasitics
 through both levels, so it rests on none of the partitions' timing views. For
 each lane instance it reports the worst path into the lane, out of it and
-into its ingest pins, and the table gives the worst of those (make-signoff-4,
-own checks flat-timing on route-top-16, slack in ps). The own checks time
-``shift`` at FF only.
+into its ingest pins, and the table gives the worst of those (make-signoff-5,
+own checks flat-timing on route-top-18, slack in ps). The own checks time
+``shift`` at FF, and ``shift`` at SS was run with the same script on the
+same netlists after the own checks.
 
 .. list-table::
    :header-rows: 1
@@ -301,62 +300,57 @@ own checks flat-timing on route-top-16, slack in ps). The own checks time
      - u_lane3
      - Whole design
    * - func, SS, setup
-     - +301.2
-     - +231.5
-     - +247.2
-     - +48.2
-     - +6.5
+     - +342.7
+     - +275.9
+     - +312.1
+     - +151.1
+     - +13.2
    * - func, SS, hold
-     - +7.2
+     - +39.5
      - +50.2
-     - +81.2
-     - +34.4
-     - +7.2
+     - +53.7
+     - +36.6
+     - +24.2
    * - func, FF, setup
-     - +613.6
-     - +540.8
-     - +511.3
-     - +464.6
-     - +211.7
+     - +619.9
+     - +573.2
+     - +529.2
+     - +508.9
+     - +219.7
    * - func, FF, hold
-     - -3.3
-     - +29.2
-     - +24.5
-     - +9.1
-     - -4.1
+     - +9.0
+     - +21.0
+     - +12.6
+     - +12.6
+     - +5.3
    * - shift, SS, setup
-     - from the release run
-     - from the release run
-     - from the release run
-     - from the release run
-     - from the release run
+     - +7,081.6
+     - +6,988.9
+     - +6,935.1
+     - +6,889.1
+     - +527.0
    * - shift, SS, hold
-     - from the release run
-     - from the release run
-     - from the release run
-     - from the release run
-     - from the release run
+     - +39.5
+     - +50.2
+     - +53.7
+     - +36.6
+     - +24.2
    * - shift, FF, setup
-     - +7,239.3
-     - +7,186.3
-     - +7,111.3
-     - +7,092.7
-     - +738.3
+     - +7,249.7
+     - +7,198.0
+     - +7,129.2
+     - +7,108.9
+     - +740.5
    * - shift, FF, hold
-     - -3.3
-     - +29.2
-     - +24.5
-     - +9.1
-     - -4.1
+     - +9.0
+     - +21.0
+     - +12.6
+     - +12.6
+     - +5.3
 
-The lane budget holds at lanes 1 to 3 in every mode and corner read. At FF it
-does not yet hold at lane 0. Four endpoints miss in both modes: the top's
-scan hop into lane 1's reset pipeline (-4.1 ps), ``scan_in[29]`` into lane
-0's chain (-3.3 ps) and two of lane 0's parameter registers fed from
-channel 0, ``par_data_q[16]`` (-1.3 ps) and ``par_data_q[22]`` (-0.8 ps).
-The lane meets its 25 ps input minimum in its own sign-off (signoff-lane-10),
-and flat timing reads a few ps worse inside the partition than the partition
-alone. On route-top-15 flat timing held at FF (+2.8 ps hold).
+The lane budget holds at all four lane instances in every mode and corner.
+The worst lane hold is lane 0's at FF (+9.0 ps), on ``scan_in[29]`` into its
+chain, and the worst hold of the whole design at FF is +5.3 ps.
 
 Pin assignment
 --------------
@@ -527,6 +521,15 @@ its band. Between the bus rows the extracted capacitance of an M6 wire
 reaches 0.24 fF/um, where the estimate uses 0.18 fF/um, so the top repairs
 slew and capacitance on its global routes with a 35% margin.
 
+The picture shows the routed top of route-top-18 with its signal wires on M6
+(blue) and M7 (orange), the partitions' outlines (black) and every pin on M4
+(green), partition pins and top ports alike. scripts/bus_picture.py draws it
+from the routed DEF and the partitions' abstracts.
+
+.. image:: images/basenji_lme_buses.png
+   :width: 800
+   :alt: Top level with its M6 buses over the partitions, M7 wires in the channels and the M4 pins on the partitions' west and east edges
+
 Clocks
 ------
 
@@ -564,11 +567,10 @@ scripted ECO on the routed database then swaps cells of the earliest branch
 to their RVT twins until the taps are within 20 ps. The same ECO then swaps
 cells on setup misses to their SLVT twins and cells on hold misses to their
 RVT twins, which leaves the routing as it is (run record Top port paths and
-the timing ECO). The record Clean sign-off
-of the present flow describes how this moved the channel 0 tap in
-route-top-16. Before it balances the tree, the flow splits every leaf whose
-flops span more than twice the 30 um cluster span into groups along y, each
-on a copy of the leaf buffer.
+the timing ECO). The record Clean sign-off of the present flow describes how
+the tap balance moved the channel 0 tap in route-top-16. Before it balances
+the tree, the flow splits every leaf whose flops span more than twice the
+30 um cluster span into groups along y, each on a copy of the leaf buffer.
 
 The top's build folder keeps the tap figures of each step.
 build/basenji_lme/4_1_cts.balance.rpt gives each tap with the mean arrival
@@ -577,23 +579,22 @@ of the top's registers and the partition's registers under it,
 delay buffers, 5_1_grt.rpt the tap-to-tap skew on the final global routes
 and 5_3_eco.rpt the taps before and after the ECO with its list of swaps.
 
-Tap arrivals at the tap outputs, with the sign-off parasitics (make-signoff-4,
-own checks port-skew on route-top-16, ps):
+Tap arrivals at the tap outputs, with the sign-off parasitics (make-signoff-5,
+own checks port-skew on route-top-18, ps):
 
 ============  ========  ========  ========  ========
 Tap           SS early  SS late   FF early  FF late
 ============  ========  ========  ========  ========
-west          456.0     515.1     282.8     318.3
-channel0      453.7     509.8     289.2     324.6
-channel1      452.4     511.5     283.5     319.7
-channel2      452.1     510.0     291.3     327.9
-channel3      462.9     523.1     293.2     330.5
-east          472.8     533.5     303.2     341.3
-Skew          20.7      23.7      20.4      22.9
+west          421.7     474.5     272.1     305.4
+channel0      414.3     465.8     270.7     303.7
+channel1      426.4     481.8     265.8     299.5
+channel2      423.2     476.3     278.2     312.5
+channel3      413.4     465.9     268.4     301.9
+east          426.8     480.3     280.5     315.2
+Skew          13.5      16.0      14.7      15.7
 ============  ========  ========  ========  ========
 
-The tap-to-tap skew must stay within 30 ps at SS and FF. On route-top-15 the
-same check read 19.1 ps at SS and 15.8 ps at FF.
+The tap-to-tap skew must stay within 30 ps at SS and FF.
 
 A partition's ``clk`` pin expects the tap's edge with no source latency of
 its own, because its views carry none. Its timing view gives the insertion
@@ -606,21 +607,21 @@ is clocked from a buffer of its own beside its clock pins.
 ==========  =================  =================  ============
 Partition   SS, rise (ps)      FF, rise (ps)      ``clk`` pin
 ==========  =================  =================  ============
-lme_lane    148 to 235         90 to 144          10.3 fF
-lme_fitter  217 to 256         131 to 164         8.5 fF
+lme_lane    145 to 217         89 to 131          10.7 fF
+lme_fitter  206 to 265         127 to 167         8.2 fF
 ==========  =================  =================  ============
 
-These come from the timing views of route-lane-9 and route-fitter-9
-(make-signoff-4). The sign-off runs of make-signoff-4 read the following
+These come from the timing views of route-lane-12 and route-fitter-13
+(make-signoff-5). The sign-off runs of make-signoff-5 read the following
 clock figures, which the sign-off command holds to 50 ps of skew at the port
 registers (5% of the period) and 60 ps of clock slew:
 
 ===========  ===================  ===================  ====================
 Level        Port register skew   Worst clock slew     Run
 ===========  ===================  ===================  ====================
-lme_lane     23.4 ps              42.1 ps              signoff-lane-10
-lme_fitter   14.2 ps              45.8 ps              signoff-fitter-8
-basenji_lme  42.8 ps (estimate)   82.6 ps at TT, miss  signoff-top-18
+lme_lane     21.5 ps              39.2 ps              signoff-lane-12
+lme_fitter   23.1 ps              53.3 ps              signoff-fitter-11
+basenji_lme  21.9 ps (estimate)   35.7 ps              signoff-top-21
 ===========  ===================  ===================  ====================
 
 The ingest port registers need extra hold delay at FF, because their budget
@@ -629,10 +630,10 @@ insertion. The flow therefore puts delay chains at the data pins of the
 registers and partitions that the input ports reach through at most three
 gates. Sign-off refers the input delays to the register nearest each corner's
 mean arrival, where the flow uses one register for both corners, and the
-flow adds that difference to its hold margin. The 20 scan hops between taps
-and the nine ``clk`` flops behind scan input ports are repaired with 33 ps of
-hold uncertainty in place of the SDC's 8 ps, because the taps move by up to
-about 30 ps from the global routes to the routed wires.
+flow adds that difference to its hold margin. The scan hops between taps are
+repaired with 63 ps of hold uncertainty in place of the SDC's 8 ps, and the
+``clk`` scan input ports with 55 ps of hold margin, because the taps move by
+up to about 53 ps from the global routes to the routed wires.
 
 Power
 -----
@@ -666,21 +667,21 @@ signoff/basenji_lme.bumps.toml, which the grid stage checks on every run.
 ====  =====  ========================  ===================  ===========
 Rail  Sites  Columns, x (um)           Rows, y (um)         Feed points
 ====  =====  ========================  ===================  ===========
-VDD   42     14, from 39.2 every 40    13.5, 53.5, 93.5     645
+VDD   39     13, from 40.0 every 40    13.5, 53.5, 93.5     615
 VSS   28     14, from 19.2 every 40    33.5, 73.5           440
 ====  =====  ========================  ===================  ===========
 
 The 3% static drop is shared as 2% for the top and 1% for each partition,
 because a partition's rails hang from the top's grid and the drops add. The
 IR analysis takes each partition's current at the middle row of its M5
-supply pins. The sign-off runs of make-signoff-4 read these drops, and the
+supply pins. The sign-off runs of make-signoff-5 read these drops, and the
 own check ir-share adds the top's to the worst partition's:
 
 ====  ===========  ========  ==========  =======================  =====
 Rail  basenji_lme  lme_lane  lme_fitter  Top and worst partition  Limit
 ====  ===========  ========  ==========  =======================  =====
-VDD   1.002%       0.488%    0.326%      1.490%                   3%
-VSS   1.387%       0.355%    0.350%      1.742%                   3%
+VDD   1.051%       0.402%    0.440%      1.492%                   3%
+VSS   1.348%       0.273%    0.268%      1.621%                   3%
 ====  ===========  ========  ==========  =======================  =====
 
 All of these are estimates, because the SRAM powers are the specification's
@@ -707,7 +708,7 @@ flops and stays inside one level and one clock domain. SDFHx1 has an
 inverting output only, so a chain with an odd number of flops gives the
 inverse of the bit shifted in at its ``scan_out``. The flow writes the chains
 of each level to build/LEVEL/scan_chains.rpt. The lengths below are those of
-route-top-16, route-fitter-9 and route-lane-9 (make-signoff-4).
+route-top-18, route-fitter-13 and route-lane-12 (make-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +771,7 @@ pins.
 
 Shift runs at 100 MHz on every clock, with the budgets given under Port
 budgets. The scan shift simulation shifted every chain on the routed
-netlists of all three levels (make-signoff-4, own checks scan-shift). Worst
+netlists of all three levels (make-signoff-5, own checks scan-shift). Worst
 slack in ``shift`` mode:
 
 .. list-table::
@@ -783,28 +784,25 @@ slack in ``shift`` mode:
      - Hold, FF (ps)
      - Run
    * - lme_lane
-     - +6,539.0
-     - +23.7
-     - +6.6
-     - signoff-lane-10, estimate
+     - +6,520.1
+     - +22.6
+     - +5.3
+     - signoff-lane-12, estimate
    * - lme_fitter
-     - +6,723.7
-     - +10.9
-     - +4.6
-     - signoff-fitter-8, estimate
+     - +6,707.4
+     - +19.1
+     - +5.7
+     - signoff-fitter-11, estimate
    * - basenji_lme
-     - +529.6
-     - +19.3
-     - -4.1
-     - signoff-top-18, estimate
+     - +527.0
+     - +24.7
+     - +7.5
+     - signoff-top-21, estimate
    * - Flat, through both levels
-     - from the release run
-     - from the release run
-     - -4.1
-     - make-signoff-4, own checks flat-timing
-
-The hold misses at FF are the two scan paths listed under Outline and open
-misses.
+     - +527.0
+     - +24.2
+     - +5.3
+     - make-signoff-5, flat-timing on route-top-18
 
 Resets
 ------
@@ -863,22 +861,15 @@ it.
      - What limits it
    * - Lane utilization
      - 37.5% of the core less the macros, against 54%
-     - route-lane-11, own check utilization
+     - route-lane-12, own check utilization
      - The lane's horizontal wires can cross it only in the band between its
        macro rows, and every arrangement at 71.010 um overflowed (run record
        Outline at RTL freeze).
    * - Die area
      - 60,140 um2 against the goal of 53,400 um2
-     - route-top-17
+     - route-top-18, signoff-top-21
      - This follows from the lane's width and the taller strip (run record
        Repeatable partitions and a taller 5:1 strip).
-   * - Fitter slew
-     - 61.5 ps clock slew at TT against 60, and 0.3215 ns data slew at FF
-       against 0.32
-     - signoff-fitter-9
-     - The fitter had no repair margin and leaves of 50 um. Its settings now
-       have both fixed, and the rebuilt fitter is judged in the run record
-       Repeatable partitions and a taller 5:1 strip.
 
 Testbench
 ---------

@@ -1339,6 +1339,96 @@ Records
      - -
      - 2,930.4
      - port_eco
+   * - route-lane-12
+     - lme_lane
+     - GDS at 83.268 x 107.46 um in make-signoff-5, every stage database equal to route-lane-11's
+     - +59.6 (routed)
+     - 0
+     - +5.3 (FF)
+     - 0 (GR)
+     - 0
+     - 1,868.4
+     - release_signoff
+   * - route-fitter-13
+     - lme_fitter
+     - GDS at 116.208 x 107.46 um in make-signoff-5, every stage database equal to route-fitter-12's
+     - +27.3 (routed)
+     - 0
+     - +5.7 (FF)
+     - 0 (GR)
+     - 0
+     - 6,290.4
+     - release_signoff
+   * - signoff-lane-12
+     - lme_lane
+     - sign-off of route-lane-12, PASS, with --record
+     - +59.6
+     - 0
+     - +5.3 (FF)
+     - -
+     - 0
+     - 1,868.4
+     - release_signoff
+   * - signoff-fitter-11
+     - lme_fitter
+     - sign-off of route-fitter-13, PASS, with --record
+     - +27.3
+     - 0
+     - +5.7 (FF)
+     - -
+     - 0
+     - 6,290.4
+     - release_signoff
+   * - route-top-18
+     - basenji_lme
+     - GDS at 548.232 x 109.70 um in make-signoff-5, on route-lane-12 and route-fitter-13, with the tap balance and the timing ECO (8 tree swaps, no setup or hold miss left for it)
+     - +13.9 (routed)
+     - 0
+     - +7.5 (FF)
+     - 0 (GR), 292 (placement GR)
+     - 0
+     - 2,914.7
+     - release_signoff
+   * - signoff-top-21
+     - basenji_lme
+     - sign-off of route-top-18, OPEN on the die area goal alone, with --record
+     - +25.4
+     - 0
+     - +7.5 (FF)
+     - -
+     - 0
+     - 2,914.7
+     - release_signoff
+   * - release-lane-1
+     - lme_lane
+     - signoff run --release on route-lane-12, PASS
+     - +59.6
+     - 0
+     - +5.3 (FF)
+     - -
+     - 0
+     - 1,868.4
+     - release_signoff
+   * - release-fitter-1
+     - lme_fitter
+     - signoff run --release on route-fitter-13, PASS
+     - +27.3
+     - 0
+     - +5.7 (FF)
+     - -
+     - 0
+     - 6,290.4
+     - release_signoff
+   * - release-top-1
+     - basenji_lme
+     - signoff run --release on route-top-18, FAIL on the die area goal alone
+     - +25.4
+     - 0
+     - +7.5 (FF)
+     - -
+     - 0
+     - 2,914.7
+     - release_signoff
 
 .. toctree::
 
@@ -1362,4 +1452,5 @@ Records
    present_flow_signoff
    tall_strip
    port_eco
+   release_signoff
    mutants

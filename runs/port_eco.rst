@@ -106,6 +106,7 @@ requirements' 32%. The worst hold at FF is again an ingest port path,
 
 Not checked on eco-top-1: the other sign-off groups (DRC, LVS, IR, power and
 the rest), tap skew, scan shift and every other own check. The committed
-flow was first run in full by the clean ``make signoff`` of the next record.
+flow was first run in full by the clean ``make signoff`` of the run record
+Release sign-off, where the ECO found no miss to repair.
 The flat lag estimate is calibrated on one build, so its 15 ps allowance is
 an estimate, not a bound.

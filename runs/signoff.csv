@@ -1,31 +1,31 @@
 name,figure,value
 basenji_lme,bench_cycles_per_tile,256
-basenji_lme,cell_area_um2,2923.36
-basenji_lme,core_area_um2,59806.2
-basenji_lme,die_area_um2,60154.8
+basenji_lme,cell_area_um2,2914.69
+basenji_lme,core_area_um2,59798.5
+basenji_lme,die_area_um2,60141.1
 basenji_lme,excepted_endpoints,960
 basenji_lme,exceptions,16
-basenji_lme,hold_slack_ns,0.003743
+basenji_lme,hold_slack_ns,0.00753
 basenji_lme,max_delays_ns,11
 basenji_lme,period_ns,1
-basenji_lme,power_mw,243.364
-basenji_lme,setup_slack_ns,0.025785
+basenji_lme,power_mw,243.153
+basenji_lme,setup_slack_ns,0.025383
 basenji_lme,synth_cells,10425
 basenji_lme,timed_endpoints,21230
-basenji_lme,wire_length_um,372728
+basenji_lme,wire_length_um,369178
 lme_fitter,bench_cycles_per_tile,256
-lme_fitter,cell_area_um2,6315.3
-lme_fitter,core_area_um2,12415.1
-lme_fitter,die_area_um2,12479.4
+lme_fitter,cell_area_um2,6290.42
+lme_fitter,core_area_um2,12425
+lme_fitter,die_area_um2,12487.7
 lme_fitter,excepted_endpoints,0
 lme_fitter,exceptions,4
-lme_fitter,hold_slack_ns,0.004589
+lme_fitter,hold_slack_ns,0.005728
 lme_fitter,period_ns,1
-lme_fitter,power_mw,14.1094
-lme_fitter,setup_slack_ns,0.014049
+lme_fitter,power_mw,14.1045
+lme_fitter,setup_slack_ns,0.027297
 lme_fitter,synth_cells,44539
 lme_fitter,timed_endpoints,21196
-lme_fitter,wire_length_um,240798
+lme_fitter,wire_length_um,240565
 lme_lane,bench_cycles_per_tile,256
 lme_lane,cell_area_um2,1868.37
 lme_lane,core_area_um2,8903.01
