@@ -817,7 +817,7 @@ Reset      Minimum low time     Alone, at the ports
 =========  ===================  ==================================================
 rst_n      16 cycles of clk     discards every region and tile in flight, resets
                                 the registers and holds ``s_axis_tready`` and
-                                ``m_axis_tvalid`` low
+                                ``m_axis_tvalid`` low from the fall of ``rst_n``
 reg_rst_n  4 cycles of reg_clk  abandons a register access with ``reg_ack`` low
                                 and keeps the registers
 =========  ===================  ==================================================

@@ -39,11 +39,13 @@ scan_out       out  54              chain outputs
 =============  ===  =====  =======  =============================================
 
 Every input is sampled by a register at the port and every output is driven
-by one. The handshake inputs ``s_axis_tvalid``, ``s_axis_tuser[0]`` and
-``m_axis_tready`` also drive a few gates ahead of their registers, within their
-input budgets, because a registered ``s_axis_tready`` must stay high for a
-whole region and low outside a region that cannot be admitted. Ingest, register port, clocks and scan pins are on the west edge and
-the output pins on the east edge.
+by one. ``s_axis_tready`` and ``m_axis_tvalid`` are each their port register
+gated by the core reset, which is asserted asynchronously. The handshake
+inputs ``s_axis_tvalid``, ``s_axis_tuser[0]`` and ``m_axis_tready`` also drive
+a few gates ahead of their registers, within their input budgets, because a
+registered ``s_axis_tready`` must stay high for a whole region and low outside
+a region that cannot be admitted. Ingest, register port, clocks and scan pins
+are on the west edge and the output pins on the east edge.
 
 Pixel format
 ------------
@@ -87,7 +89,7 @@ STATUS bit      Set when
 ==============  ========================================================
 0 start_error   a beat inside a region (beats 1 to 255) has tuser[0] set
 1 last_missing  beat 255 of a region has tlast clear
-2 last_early    a beat other than 255 of a region has tlast set
+2 last_early    a beat inside a region, other than beat 255, has tlast set
 3 drop          a beat outside a region has no start flag and is dropped
 ==============  ========================================================
 
@@ -99,7 +101,9 @@ high only when the next region can be admitted: its lane is free, the fitter
 is free and ``CTRL.enable`` is set. Regions go to lanes 0, 1, 2, 3, 0 and so
 on, starting from lane 0 after a core reset. An admitted region is never
 stalled, so ``s_axis_tready`` stays high for its 256 beats. In steady traffic
-a region can be admitted every 256 cycles.
+a region can be admitted every 256 cycles. A lane takes a new region only
+while it holds at most one tile that has not been read out, so while the
+output is stalled at most 8 admitted regions wait in the lanes.
 
 Output
 ------
@@ -157,7 +161,8 @@ FIT_LAST bits  Field
 
 The split always keeps the lowest used bin in the near layer, so bit 12 is
 never set. The far layer is empty only when every interior depth falls in one
-bin.
+bin. ``FIT_LAST`` takes a tile's value at most 240 cycles after its beat 255 is
+accepted and keeps it until the next tile's solve ends.
 
 ``CTRL.enable`` is read when a region would start. Clearing it stops
 admission at the next region boundary, and regions already admitted still
@@ -174,7 +179,10 @@ The port uses a four-phase handshake on ``reg_clk``. You raise ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. You then
 lower ``reg_req``, and ``reg_ack`` falls afterwards. A new request may start
-once ``reg_ack`` is low. An access takes about 7 ``reg_clk`` cycles.
+once ``reg_ack`` is low. Outside a core reset, ``reg_ack`` rises within 7
+``reg_clk`` cycles of ``reg_req``, and a write takes effect in the core before
+``reg_ack`` rises. You can stop ``reg_clk`` between accesses, because the core
+does not use it.
 
 When requests meet on one register the outcome is:
 
@@ -188,8 +196,7 @@ Write of TIME_SCALE during a solve                  applies to the next tile
 Read of FIT_LAST while a solve ends                 the old or the new value, never a mix
 ==================================================  ======================================
 
-Read data are captured in one ``clk`` cycle and held until the next access,
-so a core reset during an access does not change them.
+Read data are captured in one ``clk`` cycle and held until the next access.
 
 Resets
 ------
@@ -208,16 +215,22 @@ Core reset alone. All regions and tiles in flight are discarded and the
 registers, counters and status return to their reset values. An output tile
 in progress stops without its ``m_axis_tlast``, so the compositor must be
 reset with the core. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-first ``clk`` edge of the reset and for at least 4 cycles after its release
-(9 in the present design, which takes its first beat at the 10th rising edge),
-and no beat is accepted in that time. No transfer
-happens at the first four rising ``clk`` edges after ``rst_n`` rises. A register access in progress is not repeated and
-its read data are kept. A request that arrives during the reset is served
-when the reset ends.
+fall of ``rst_n``, at every ``clk`` edge at which it is low, and at the first
+four rising ``clk`` edges after it rises, and no beat is transferred in that
+time. The earliest ingest beat after a reset is taken at the 10th rising edge
+after ``rst_n`` rises.
 
-Register port reset alone. ``reg_ack`` is low from the first ``reg_clk`` edge
-of the reset until its release, and no request is taken in that time. An
-access in progress is abandoned. A write that was in progress may or may not
+A register access in progress when ``rst_n`` falls either completes before
+the reset or is served after the release, and is never repeated. A read that
+completes before the reset returns the value before it, and a write that takes
+effect before the reset is then cleared by it. A request that arrives during
+the reset is served when the reset ends.
+
+Register port reset alone. ``reg_ack`` can still be high at the first
+``reg_clk`` edge of the reset, for an access performed before it, and is low
+from then until the release. No request is taken during the reset, and a
+request that is still high when the reset ends is served after it. An access
+in progress is abandoned. A write that was in progress may or may not
 have been performed, and the master must repeat it. The registers keep their
 values.
 
@@ -261,19 +274,23 @@ out_data   out  128    four pixels
 
 Fitter (``lme_fitter``):
 
-==============  ===  =====  ===================================================
+==============  ===  =====  ======================================================================
 Port            Dir  Width  Use
-==============  ===  =====  ===================================================
+==============  ===  =====  ======================================================================
 fit_valid       in   1      interior beat (rows 8 to 23, beats 2 to 5 of a row)
 fit_start       in   1      first interior beat of a region
 fit_data        in   128    four pixels as {motion, depth}, leftmost in 31:0
 fit_free        out  1      the fitter can take a new region
 cfg_time_scale  in   16     TIME_SCALE.scale
-sts_fit_last    out  16     FIT_LAST bits 15:0
+sts_fit_last    out  16     FIT_LAST bits 15:0, changes while the tile's parameter words are sent
 par_valid       out  1      parameter word
 par_index       out  2      word number, 0 to 3
 par_data        out  64     parameter word
-==============  ===  =====  ===================================================
+==============  ===  =====  ======================================================================
+
+``fit_valid`` is high in at most four cycles of any eight. ``fit_start`` comes
+with ``fit_valid``, after ``fit_free`` has been high, at least 256 cycles after
+the previous ``fit_start``. ``rst_n`` is held low for at least 16 cycles.
 
 Parameter words. The fitter sends four words per tile, in tile order. Word 0
 holds the near layer's x parameters, word 1 its y parameters, and words 2 and

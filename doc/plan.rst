@@ -202,7 +202,8 @@ Schedule
 --------
 
 Cycles count from the first beat of tile T at the west port with no stalls.
-The table gives the budget of each step at the default moment width of 2.
+The table gives the budget of each step at a moment width of 2, and of 1
+where they differ. The block is built with a width of 1.
 Rows 8 to 23 of a region, which hold the interior, arrive first (beats 0 to
 127), so the interior copy ends at beat 127.
 
@@ -213,7 +214,7 @@ Region written into lane T mod 4  0 to 255
 Interior copied to the fitter     0 to 127
 Histogram complete                by 132
 Split, four iterations            by 165
-Moment pass, 256 pixels           reads from 166, 128 at width 2, 256 at width 1
+Moment pass, 256 pixels           from 166, 128 cycles at width 2, 256 at width 1
 Solve of both layers              at most 64 cycles after the last sum
 Parameters at the lane            at most 240 cycles after beat 255
 Warp and composite, 512 samples   512 cycles plus output stalls
@@ -296,13 +297,18 @@ timing view carries, and the top balances its local trees against it.
 
 Each reset is asserted asynchronously and released synchronously in its own
 domain by ``lme_reset_sync``. The east region has a second synchronizer on
-``rst_n`` so that ``m_axis_tvalid`` falls at the first edge of a reset. The two
-may release one cycle apart, which is harmless because nothing crosses between
-the regions in the first 10 cycles after a reset. Logic behind it uses
-synchronous reset, because
-no ASAP7 scan flop has an asynchronous one. The core reset reaches each
-partition through two pipeline registers, and every clock gate is open while
-its domain is in reset. ``test_mode`` holds clock gates open and takes resets
+``rst_n`` (``u_east_reset_sync``) beside the west one (``u_core_reset_sync``).
+Both clear at the fall of ``rst_n``. ``s_axis_tready`` and ``m_axis_tvalid``
+are their port registers ANDed with the west and east synchronized resets,
+so both are low from the fall of ``rst_n``. The two synchronizers may release
+one cycle apart, which is harmless because nothing crosses between the regions
+in the first 10 cycles after a reset. The register file takes one clocked copy
+of the core reset for its access and all its registers, because a reset edge
+seen by some of them and not others could complete half an access. Logic
+behind the synchronizers uses synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. The core reset reaches each partition through two
+pipeline registers, and every clock gate is open while its domain is in
+reset. ``test_mode`` holds clock gates open and takes resets
 from the pins. Scan chains hold at most 500 flops, each inside one partition
 (the top counts as one) and one clock domain.
 
