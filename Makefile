@@ -164,7 +164,7 @@ signoff:
 # Continuous integration
 # Every step runs even after a failure, so that the summary counts them all.
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) synth-all ci-global-place ci-floorplan \
-	$(foreach level,$(LEVELS),early-$(level))
+	$(foreach level,$(LEVELS),early-$(level)) reset-split
 
 ci-global-place:
 	$(MAKE) LEVEL=lme_lane global_place

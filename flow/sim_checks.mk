@@ -1,4 +1,4 @@
-# Scan shift and four-state simulations
+# Scan shift, four-state and register file reset simulations
 
 SHELL := bash
 BUILD_ROOT ?= build
@@ -41,4 +41,20 @@ four-state:
 	set -o pipefail; timeout $(SIM_TIMEOUT) vvp -n $(FOUR_STATE_DIR)/four_state.vvp | tee $(FOUR_STATE_DIR)/four_state.log
 	grep -qx "four-state: PASS" $(FOUR_STATE_DIR)/four_state.log
 
-.PHONY: scan-shift four-state
+# Register file read with a core reset that reaches done and read_data on
+# either side of the capture edge, which a zero-delay simulation of the RTL
+# cannot show by itself. RTL_DIR can point at another copy of the RTL.
+RTL_DIR ?= rtl
+RESET_SPLIT_DIR := $(SIM_ROOT)/reset_split
+
+reset-split:
+	@command -v iverilog > /dev/null || { echo "reset-split: FAIL, iverilog is not installed"; exit 1; }
+	mkdir -p $(RESET_SPLIT_DIR)
+	@echo "reset-split: compiling $(RTL_DIR)/lme_regfile.sv"
+	iverilog -g2012 -o $(RESET_SPLIT_DIR)/reset_split.vvp -s lme_regfile_reset_tb \
+	  tb/lme_regfile_reset_tb.sv $(RTL_DIR)/lme_regfile.sv $(RTL_DIR)/lme_sync.sv
+	@echo "reset-split: simulating"
+	set -o pipefail; timeout $(SIM_TIMEOUT) vvp -n $(RESET_SPLIT_DIR)/reset_split.vvp | tee $(RESET_SPLIT_DIR)/reset_split.log
+	grep -qx "reset-split: PASS" $(RESET_SPLIT_DIR)/reset_split.log
+
+.PHONY: scan-shift four-state reset-split

@@ -197,6 +197,9 @@ module basenji_lme_tb;
   int release_edge_checks = 0;
   int release_edge_misses = 0;
   int release_edge_seen = 0;
+  bit reset_sampled = 1'b1;
+  int reset_edge_ingest_beats = 0;
+  int reset_edge_output_beats = 0;
 
   // Admitted regions in order
   logic [15:0] expect_tag [RING];
@@ -254,6 +257,9 @@ module basenji_lme_tb;
   endfunction
 
   task automatic finish_run();
+    if (reset_edge_ingest_beats != 0 || reset_edge_output_beats != 0)
+      $display("bench: %0d ingest and %0d output beats were transferred at clk edges with rst_n low",
+               reset_edge_ingest_beats, reset_edge_output_beats);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -602,10 +608,39 @@ module basenji_lme_tb;
     end
   endfunction
 
+  // Sample the handshake outputs again 1 ps after rst_n falls. The core reset
+  // clears them asynchronously, so a sample from the falling edge before the
+  // reset would not show them as they are at its first rising edge.
+  always @(negedge rst_n) begin
+    reset_sampled = 1'b0;
+    #0.001;
+    s_ready_seen = s_axis_tready;
+    m_valid_seen = m_axis_tvalid;
+    reset_sampled = 1'b1;
+  end
+
   // Judge handshakes at the rising edge from outputs sampled at the falling
   // edge. Inputs also change at the falling edge, so the bench never races
   // the design's own clock edge, in RTL or in a netlist.
   always @(posedge clk) begin
+
+    // Check that no beat is transferred at an edge in a core reset. An edge
+    // less than 1 ps after the fall of rst_n races it and is not judged.
+    if (!rst_n && reset_sampled) begin
+      if (s_axis_tvalid === 1'b1 && s_ready_seen === 1'b1) begin
+        reset_edge_ingest_beats++;
+        if (reset_edge_ingest_beats == 1)
+          fail($sformatf("an ingest beat with tuser %05h was transferred at a clk edge with rst_n low",
+                         s_axis_tuser));
+      end
+      if (m_valid_seen === 1'b1 && m_axis_tready === 1'b1) begin
+        reset_edge_output_beats++;
+        if (reset_edge_output_beats == 1)
+          fail($sformatf("output beat %0d of tile %04h was transferred at a clk edge with rst_n low",
+                         out_beat, m_user_seen[16:1]));
+      end
+    end
+
     if (!rst_n) begin
       if (core_reset_edges == 0) begin
         reset_model();
@@ -1329,11 +1364,91 @@ module basenji_lme_tb;
     check_counters();
   endtask
 
+  // Lower rst_n 300 to 700 ps before the clk edge at which an idle ingest is
+  // offered a start beat. The beat must wait for the release, and its region
+  // must then leave whole.
+  task automatic reset_at_start_beat(input int tile, output bit whole);
+    real lead;
+    real hold;
+    int checked;
+    logic [31:0] tiles_in_value;
+    logic [31:0] status_value;
+    lead = clk_period * real'($urandom_range(700, 300)) / 1000.0;
+    hold = clk_period * real'($urandom_range(800, 200)) / 1000.0;
+    checked = tiles_checked;
+
+    // Queue the region 0.9 cycles before the edge, so that the driver
+    // presents its start beat at the falling edge in between
+    @(posedge clk);
+    #(clk_period * 0.1);
+    if (s_axis_tready !== 1'b1)
+      fail("bench: s_axis_tready is low at an idle ingest");
+    send_region(0, tile);
+    #(clk_period * 0.9 - lead);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES + 1) @(posedge clk);
+    #(hold);
+    rst_n = 1'b1;
+
+    wait_idle(3000);
+    read_reg(ADDR_TILES_IN, tiles_in_value);
+    read_reg(ADDR_STATUS, status_value);
+    whole = tiles_in_model == 1 && tiles_out_model == 1 && tiles_checked == checked + 1
+            && tiles_in_value == 32'd1 && status_value == 32'd0;
+    if (!whole)
+      phase($sformatf("rst_n %0d ps before the start beat: %0d regions admitted, %0d tiles left, TILES_IN %0d, STATUS %h",
+                      int'(lead * 1000.0), tiles_in_model, tiles_out_model, tiles_in_value, status_value));
+    else
+      check_release_admission($sformatf("rst_n %0d ps before the start beat", int'(lead * 1000.0)), 1'b1);
+  endtask
+
+  // Lower rst_n between clk edges so that its first edge meets the given
+  // output beat of the only tile in flight, with m_axis_tready high. An even
+  // beat is met half a cycle after the falling edge that shows it, with rst_n
+  // falling after that falling edge. An odd beat is met a cycle later, with
+  // rst_n falling before or after the next falling edge.
+  task automatic reset_at_output_beat(input int beat, input int tile);
+    int trigger;
+    int waited;
+    real fall;
+    real hold;
+    trigger = beat - beat % 2;
+    if (beat % 2 == 0)
+      fall = real'($urandom_range(450, 100)) / 1000.0;
+    else
+      fall = real'($urandom_range(1450, 550)) / 1000.0;
+    hold = clk_period * real'($urandom_range(800, 200)) / 1000.0;
+    send_region(0, tile);
+
+    // Wait for the falling edge that shows the trigger beat, and read the
+    // samples a little after it
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #(clk_period * 0.05);
+      waited++;
+    end while (!(m_valid_seen === 1'b1 && out_beat == trigger) && waited < 3000);
+    if (waited >= 3000) begin
+      fail($sformatf("bench: output beat %0d did not come", trigger));
+      return;
+    end
+
+    #(clk_period * (fall - 0.05));
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES + 1) @(posedge clk);
+    #(hold);
+    rst_n = 1'b1;
+  endtask
+
   task automatic test_core_reset();
     int tiles;
     logic [31:0] value;
     logic [15:0] scale;
     bit reading;
+    bit whole;
+    int lost;
+    int ingest_beats;
+    int output_beats;
     power_up();
     use_case(0, "workload");
     tiles = case_tiles[0];
@@ -1506,6 +1621,37 @@ module basenji_lme_tb;
       check_counters();
       expect_status("after a core reset from a random state");
     end
+
+    phase("start beat offered at the first clk edge of a core reset, rst_n lowered 300 to 700 ps before it");
+    ingest_beats = reset_edge_ingest_beats;
+    lost = 0;
+    for (int round = 0; round < 12; round++) begin
+
+      // Send 0 to 3 regions first, so that the start beat meets each lane
+      for (int n = 0; n < round % 4; n++)
+        send_region(0, $urandom_range(tiles - 1));
+      wait_idle(4000);
+      reset_at_start_beat((round * 5) % tiles, whole);
+      if (!whole)
+        lost++;
+    end
+    phase($sformatf("12 start beats offered at the first clk edge of a core reset, %0d taken there, %0d regions lost",
+                    reset_edge_ingest_beats - ingest_beats, lost));
+    if (lost != 0)
+      fail($sformatf("%0d of 12 regions whose start beat met the first clk edge of a core reset did not leave whole", lost));
+    report_release_window();
+    check_counters();
+    expect_status("after start beats at the first edge of core resets");
+
+    phase("core reset with its first clk edge at each output beat of a tile, m_axis_tready high");
+    output_beats = reset_edge_output_beats;
+    for (int beat = 0; beat < TILE_BEATS; beat++)
+      reset_at_output_beat(beat, beat % tiles);
+    wait_idle(3000);
+    phase($sformatf("%0d core resets at output beats, %0d beats transferred at their first clk edge",
+                    TILE_BEATS, reset_edge_output_beats - output_beats));
+    check_counters();
+    expect_status("after core resets at each output beat");
   endtask
 
   task automatic test_reg_reset();
@@ -2087,7 +2233,7 @@ module basenji_lme_tb;
     end
     phase($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
 
-    watchdog_us = (test_name == "workload") ? 30 : 200;
+    watchdog_us = (test_name == "workload") ? 30 : 400;
     fork
       begin
         #(watchdog_us * 1000.0);
