@@ -120,3 +120,34 @@ before the change and two after it. Most of each is the Verilator build,
 which varies from run to run, and the simulation itself grew by less than
 0.3 s. Gate-level simulation was not run, and the new phase was not tried on
 a netlist.
+
+Draw after the reset mend
+-------------------------
+
+The mend of the ports and the register file at a core reset added three
+registers to the top's RTL, which moved the draw. Run function-top-1
+(``signoff run`` on the top with lock, design, bench, coverage and mutants,
+4 jobs, at commit 76c402e) passed:
+
+=====================  ==============  ==============
+Figure                 function-4      function-top-1
+=====================  ==============  ==============
+All modules            27 of 30        28 of 30
+Control logic          17 of 20        16 of 20
+Coverage, lines        99.728 %        99.728 %
+Coverage, branches     98.976 %        98.976 %
+All runs, simulation   3.50 to 3.67 s  3.81 s
+=====================  ==============  ==============
+
+Five survivors are the ones listed above under new numbers (22, 29, 97, 99
+and 108). One is new:
+
+- Mutant 110 (rtl/lme_lane_ctrl.sv:102), the warp busy flag stuck at 0 in
+  lane 2. The flag only blocks a second warp start while a warp runs. A
+  warp start needs a complete region, which needs a region start, which the
+  lane allows only once ``source_busy`` has cleared on ``source_release``.
+  That same event clears the warp busy flag, so the flag is low whenever a
+  warp start is possible, with or without the mutant. Its other reader,
+  ``source_needed``, feeds only assertions, which the draw leaves out. No
+  test at the ports can separate it from the design. This was worked out
+  from the RTL and was not simulated.
