@@ -10,9 +10,9 @@ north or south edge. What you see at the ports and registers is specified in
 the interface specification, and the floorplan and clocking in the design
 plan.
 
-The figures below come from release 1.0, the clean ``make signoff`` of
-commit ed13fc2 (make-signoff-5: route-lane-12, route-fitter-13 and
-route-top-18, with signoff-lane-12, signoff-fitter-11 and signoff-top-21).
+The figures below come from release 1.1, the ``make signoff`` of commit
+76c402e (make-signoff-6: route-lane-13, route-fitter-14 and route-top-19,
+with signoff-lane-13, signoff-fitter-12 and signoff-top-22).
 Both partitions pass sign-off, and the top passes every check but its die
 area goal, which the lane's width sets. Every figure below names the run
 that made it. The SRAMs have typical-only timing
@@ -69,7 +69,7 @@ not from the LEF. The top's timing views rest on the partitions' timing
 views and are estimates.
 
 The top places each partition from its abstract and timing views, in R0 with
-its south edge on the die edge (route-top-18):
+its south edge on the die edge (route-top-19):
 
 ========  ==========  ===============  ===============
 Instance  Cell        Lower left (um)  Size (um)
@@ -143,8 +143,8 @@ next to their register, at most about 21 um away (the west region's width).
 Tap offset. A budget counts from the mean clock arrival at the partition's
 registers, while the top register on the same path hangs from another tap of
 the top's tree. The taps may be up to 30 ps apart, so half of that, 15 ps, is
-added to each maximum and taken from each minimum. On route-top-18 the taps
-read 16.0 ps apart at SS and 15.7 ps at FF (make-signoff-5, own checks
+added to each maximum and taken from each minimum. On route-top-19 the taps
+read 16.7 ps apart at SS and 16.1 ps at FF (make-signoff-6, own checks
 port-skew), within that allowance.
 
 The element delays below are estimates from the kit's LVT Liberty and the
@@ -284,8 +284,8 @@ Ports                                       Clock    Max     Min
 Flat timing reads every level's routed netlist and the sign-off parasitics
 through both levels, so it rests on none of the partitions' timing views. For
 each lane instance it reports the worst path into the lane, out of it and
-into its ingest pins, and the table gives the worst of those (make-signoff-5,
-own checks flat-timing on route-top-18, slack in ps). The own checks time
+into its ingest pins, and the table gives the worst of those (make-signoff-6,
+own checks flat-timing on route-top-19, slack in ps). The own checks time
 ``shift`` at FF, and ``shift`` at SS was run with the same script on the
 same netlists after the own checks.
 
@@ -300,57 +300,58 @@ same netlists after the own checks.
      - u_lane3
      - Whole design
    * - func, SS, setup
-     - +342.7
-     - +275.9
-     - +312.1
-     - +151.1
-     - +13.2
+     - +257.0
+     - +288.6
+     - +297.0
+     - +121.6
+     - +11.7
    * - func, SS, hold
-     - +39.5
-     - +50.2
-     - +53.7
-     - +36.6
-     - +24.2
+     - +28.9
+     - +41.7
+     - +61.3
+     - +40.6
+     - +24.1
    * - func, FF, setup
-     - +619.9
-     - +573.2
-     - +529.2
-     - +508.9
-     - +219.7
+     - +592.8
+     - +567.8
+     - +459.8
+     - +503.5
+     - +224.6
    * - func, FF, hold
-     - +9.0
-     - +21.0
-     - +12.6
-     - +12.6
+     - +6.6
+     - +17.6
+     - +11.0
+     - +15.0
      - +5.3
    * - shift, SS, setup
-     - +7,081.6
-     - +6,988.9
-     - +6,935.1
-     - +6,889.1
-     - +527.0
+     - +7,083.5
+     - +7,005.3
+     - +6,943.7
+     - +6,914.8
+     - +541.1
    * - shift, SS, hold
-     - +39.5
-     - +50.2
-     - +53.7
-     - +36.6
-     - +24.2
+     - +28.9
+     - +41.7
+     - +61.3
+     - +40.6
+     - +24.1
    * - shift, FF, setup
-     - +7,249.7
-     - +7,198.0
-     - +7,129.2
-     - +7,108.9
-     - +740.5
+     - +7,248.6
+     - +7,182.5
+     - +7,151.8
+     - +7,134.5
+     - +748.8
    * - shift, FF, hold
-     - +9.0
-     - +21.0
-     - +12.6
-     - +12.6
+     - +6.6
+     - +17.6
+     - +11.0
+     - +15.0
      - +5.3
 
 The lane budget holds at all four lane instances in every mode and corner.
-The worst lane hold is lane 0's at FF (+9.0 ps), on ``scan_in[29]`` into its
-chain, and the worst hold of the whole design at FF is +5.3 ps.
+The worst lane hold is lane 0's at FF (+6.6 ps), on the output ready from
+``u_merge_stage1`` into the lane, and the worst hold of the whole design at
+FF is +5.3 ps.
 
 Pin assignment
 --------------
@@ -521,7 +522,7 @@ its band. Between the bus rows the extracted capacitance of an M6 wire
 reaches 0.24 fF/um, where the estimate uses 0.18 fF/um, so the top repairs
 slew and capacitance on its global routes with a 35% margin.
 
-The picture shows the routed top of route-top-18 with its signal wires on M6
+The picture shows the routed top of route-top-19 with its signal wires on M6
 (blue) and M7 (orange), the partitions' outlines (black) and every pin on M4
 (green), partition pins and top ports alike. scripts/bus_picture.py draws it
 from the routed DEF and the partitions' abstracts.
@@ -579,19 +580,19 @@ of the top's registers and the partition's registers under it,
 delay buffers, 5_1_grt.rpt the tap-to-tap skew on the final global routes
 and 5_3_eco.rpt the taps before and after the ECO with its list of swaps.
 
-Tap arrivals at the tap outputs, with the sign-off parasitics (make-signoff-5,
-own checks port-skew on route-top-18, ps):
+Tap arrivals at the tap outputs, with the sign-off parasitics (make-signoff-6,
+own checks port-skew on route-top-19, ps):
 
 ============  ========  ========  ========  ========
 Tap           SS early  SS late   FF early  FF late
 ============  ========  ========  ========  ========
-west          421.7     474.5     272.1     305.4
-channel0      414.3     465.8     270.7     303.7
-channel1      426.4     481.8     265.8     299.5
-channel2      423.2     476.3     278.2     312.5
-channel3      413.4     465.9     268.4     301.9
-east          426.8     480.3     280.5     315.2
-Skew          13.5      16.0      14.7      15.7
+west          418.6     472.0     264.1     297.0
+channel0      412.2     463.9     267.9     300.8
+channel1      412.1     466.0     259.4     292.6
+channel2      415.6     468.8     270.1     304.0
+channel3      411.9     466.1     257.6     290.7
+east          425.6     480.6     272.3     306.8
+Skew          13.7      16.7      14.7      16.1
 ============  ========  ========  ========  ========
 
 The tap-to-tap skew must stay within 30 ps at SS and FF.
@@ -611,17 +612,17 @@ lme_lane    145 to 217         89 to 131          10.7 fF
 lme_fitter  206 to 265         127 to 167         8.2 fF
 ==========  =================  =================  ============
 
-These come from the timing views of route-lane-12 and route-fitter-13
-(make-signoff-5). The sign-off runs of make-signoff-5 read the following
+These come from the timing views of route-lane-13 and route-fitter-14
+(make-signoff-6). The sign-off runs of make-signoff-6 read the following
 clock figures, which the sign-off command holds to 50 ps of skew at the port
 registers (5% of the period) and 60 ps of clock slew:
 
 ===========  ===================  ===================  ====================
 Level        Port register skew   Worst clock slew     Run
 ===========  ===================  ===================  ====================
-lme_lane     21.5 ps              39.2 ps              signoff-lane-12
-lme_fitter   23.1 ps              53.3 ps              signoff-fitter-11
-basenji_lme  21.9 ps (estimate)   35.7 ps              signoff-top-21
+lme_lane     21.5 ps              39.2 ps              signoff-lane-13
+lme_fitter   23.1 ps              53.3 ps              signoff-fitter-12
+basenji_lme  30.2 ps (estimate)   32.9 ps              signoff-top-22
 ===========  ===================  ===================  ====================
 
 The ingest port registers need extra hold delay at FF, because their budget
@@ -674,7 +675,7 @@ VSS   28     14, from 19.2 every 40    33.5, 73.5           440
 The 3% static drop is shared as 2% for the top and 1% for each partition,
 because a partition's rails hang from the top's grid and the drops add. The
 IR analysis takes each partition's current at the middle row of its M5
-supply pins. The sign-off runs of make-signoff-5 read these drops, and the
+supply pins. The sign-off runs of make-signoff-6 read these drops, and the
 own check ir-share adds the top's to the worst partition's:
 
 ====  ===========  ========  ==========  =======================  =====
@@ -708,7 +709,7 @@ flops and stays inside one level and one clock domain. SDFHx1 has an
 inverting output only, so a chain with an odd number of flops gives the
 inverse of the bit shifted in at its ``scan_out``. The flow writes the chains
 of each level to build/LEVEL/scan_chains.rpt. The lengths below are those of
-route-top-18, route-fitter-13 and route-lane-12 (make-signoff-5).
+route-top-19, route-fitter-14 and route-lane-13 (make-signoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -771,7 +772,7 @@ pins.
 
 Shift runs at 100 MHz on every clock, with the budgets given under Port
 budgets. The scan shift simulation shifted every chain on the routed
-netlists of all three levels (make-signoff-5, own checks scan-shift). Worst
+netlists of all three levels (make-signoff-6, own checks scan-shift). Worst
 slack in ``shift`` mode:
 
 .. list-table::
@@ -787,22 +788,22 @@ slack in ``shift`` mode:
      - +6,520.1
      - +22.6
      - +5.3
-     - signoff-lane-12, estimate
+     - signoff-lane-13, estimate
    * - lme_fitter
      - +6,707.4
      - +19.1
      - +5.7
-     - signoff-fitter-11, estimate
+     - signoff-fitter-12, estimate
    * - basenji_lme
-     - +527.0
-     - +24.7
-     - +7.5
-     - signoff-top-21, estimate
+     - +541.1
+     - +22.1
+     - +7.4
+     - signoff-top-22, estimate
    * - Flat, through both levels
-     - +527.0
-     - +24.2
+     - +541.1
+     - +24.1
      - +5.3
-     - make-signoff-5, flat-timing on route-top-18
+     - make-signoff-6, flat-timing on route-top-19
 
 Resets
 ------
@@ -825,6 +826,13 @@ reg_rst_n  4 cycles of reg_clk  abandons a register access with ``reg_ack`` low
 At power-up both must overlap, each held for its minimum. Note that a tile
 cut by ``rst_n`` ends without its ``m_axis_tlast``, so the compositor must be
 reset with the core.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are gated by the synchronizers'
+outputs, which clear at the fall of ``rst_n``. From the ``rst_n`` pin,
+``s_axis_tready`` falls 297 ps later and ``m_axis_tvalid`` 533 ps later at
+SS (route-top-19 with the sign-off parasitics, in a timing session of its
+own). That session enables the flops' clear arcs, which sign-off leaves
+disabled, so sign-off does not time these two paths.
 
 The partitions see only the core reset. The top synchronizes ``rst_n`` and
 sends it to the fitter and to each lane through two pipeline registers of
@@ -861,13 +869,13 @@ it.
      - What limits it
    * - Lane utilization
      - 37.5% of the core less the macros, against 54%
-     - route-lane-12, own check utilization
+     - route-lane-13, own check utilization
      - The lane's horizontal wires can cross it only in the band between its
        macro rows, and every arrangement at 71.010 um overflowed (run record
        Outline at RTL freeze).
    * - Die area
      - 60,140 um2 against the goal of 53,400 um2
-     - route-top-18, signoff-top-21
+     - route-top-19, signoff-top-22
      - This follows from the lane's width and the taller strip (run record
        Repeatable partitions and a taller 5:1 strip).
 

@@ -218,11 +218,10 @@ reset with the core. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
 fall of ``rst_n``, at every ``clk`` edge at which it is low, and at the first
 four rising ``clk`` edges after it rises, and no beat is transferred in that
 time. The earliest ingest beat after a reset is taken at the 10th rising edge
-after ``rst_n`` rises. The constraints bound the path from the ``rst_n`` pin to
-both outputs, so that a fall of ``rst_n`` at least one ``clk`` period (1.0 ns)
-ahead of an edge reaches the NoC and the compositor as a low ``s_axis_tready``
-and ``m_axis_tvalid`` at that edge, within their output budgets. At an edge
-that follows the fall more closely they can still see the old value.
+after ``rst_n`` rises. The two outputs fall after the delay from the ``rst_n``
+pin through the reset synchronizers, which the integration notes give. At an
+edge that follows the fall of ``rst_n`` by less than that delay and the
+output budget, the NoC or the compositor can still see the old value.
 
 A register access in progress when ``rst_n`` falls either completes before
 the reset or is served after the release, and is never repeated. A read that

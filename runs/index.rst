@@ -1429,6 +1429,76 @@ Records
      - 0
      - 2,914.7
      - release_signoff
+   * - function-top-1
+     - basenji_lme
+     - lock, design, bench, coverage and mutants on the RTL with the reset mend, PASS (28 of 30, 16 of 20)
+     -
+     -
+     -
+     -
+     - -
+     -
+     - mutants
+   * - route-lane-13
+     - lme_lane
+     - GDS at 83.268 x 107.46 um in make-signoff-6, on a new machine, with the figures of route-lane-12
+     - +59.6 (routed)
+     - 0
+     - +5.3 (FF)
+     - 0 (GR)
+     - 0
+     - 1,868.4
+     - reset_edge
+   * - route-fitter-14
+     - lme_fitter
+     - GDS at 116.208 x 107.46 um in make-signoff-6, on a new machine, with the figures of route-fitter-13
+     - +27.3 (routed)
+     - 0
+     - +5.7 (FF)
+     - 0 (GR)
+     - 0
+     - 6,290.4
+     - reset_edge
+   * - signoff-lane-13
+     - lme_lane
+     - sign-off of route-lane-13, PASS, with --record (runs/signoff.csv unchanged)
+     - +59.6
+     - 0
+     - +5.3 (FF)
+     - -
+     - 0
+     - 1,868.4
+     - reset_edge
+   * - signoff-fitter-12
+     - lme_fitter
+     - sign-off of route-fitter-14, PASS, with --record (runs/signoff.csv unchanged)
+     - +27.3
+     - 0
+     - +5.7 (FF)
+     - -
+     - 0
+     - 6,290.4
+     - reset_edge
+   * - route-top-19
+     - basenji_lme
+     - GDS at 548.232 x 109.70 um in make-signoff-6, the RTL with the reset mend, on route-lane-13 and route-fitter-14, with the tap balance and the timing ECO (11 tree swaps, 2 SLVT and 2 RVT swaps)
+     - +39.1 (routed)
+     - 0
+     - -3.8 (FF, flow reference)
+     - 0 (GR)
+     - 0
+     - 2,914.5
+     - reset_edge
+   * - signoff-top-22
+     - basenji_lme
+     - sign-off of route-top-19, OPEN on the die area goal alone, with --record
+     - +20.9
+     - 0
+     - +7.4 (FF)
+     - -
+     - 0
+     - 2,914.5
+     - reset_edge
 
 .. toctree::
 
@@ -1454,3 +1524,4 @@ Records
    port_eco
    release_signoff
    mutants
+   reset_edge

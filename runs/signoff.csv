@@ -1,18 +1,18 @@
 name,figure,value
 basenji_lme,bench_cycles_per_tile,256
-basenji_lme,cell_area_um2,2914.69
+basenji_lme,cell_area_um2,2914.45
 basenji_lme,core_area_um2,59798.5
 basenji_lme,die_area_um2,60141.1
-basenji_lme,excepted_endpoints,960
+basenji_lme,excepted_endpoints,1002
 basenji_lme,exceptions,16
-basenji_lme,hold_slack_ns,0.00753
+basenji_lme,hold_slack_ns,0.007418
 basenji_lme,max_delays_ns,11
 basenji_lme,period_ns,1
-basenji_lme,power_mw,243.153
-basenji_lme,setup_slack_ns,0.025383
-basenji_lme,synth_cells,10425
+basenji_lme,power_mw,243.112
+basenji_lme,setup_slack_ns,0.020937
+basenji_lme,synth_cells,10402
 basenji_lme,timed_endpoints,21230
-basenji_lme,wire_length_um,369178
+basenji_lme,wire_length_um,368452
 lme_fitter,bench_cycles_per_tile,256
 lme_fitter,cell_area_um2,6290.42
 lme_fitter,core_area_um2,12425
