@@ -316,3 +316,37 @@ Found by the testbench
        holds, and the tile behind the beat leaves correct.
      - ``test=core_reset``, which checks the exact edge for a release in each
        ``clk`` cycle of a ``reg_clk`` period.
+
+Found in the reset's assertion
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - ``rst_n`` fell 300 to 700 ps before a ``clk`` edge at which the NoC
+       offered a start beat. ``s_axis_tready``, a flop with a synchronous
+       reset, was still high at that edge, so the beat went into an ingest
+       already in reset and its whole region was lost. ``m_axis_tvalid`` let
+       an output beat leave at the reset's first edge in the same way.
+     - high
+     - Both outputs are their port registers ANDed with the asynchronously
+       asserted core reset of their region.
+     - The bench's check of every ``clk`` edge with ``rst_n`` low, in every
+       run, and the two reset phases of ``test=core_reset``.
+   * - 26
+     - A fall of the core reset tens of ps before the edge that captures a
+       register read reaches ``done`` and the ``read_data`` enables at
+       different instants. The read is then acknowledged with the previous
+       data, or performed again after the reset.
+     - medium
+     - The register file registers the core reset once, and its access and
+       every register in it use that clocked copy.
+     - ``make reset-split``, a unit bench of the register file that
+       delivers the reset to one group after the edge.

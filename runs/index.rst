@@ -1499,6 +1499,36 @@ Records
      - 0
      - 2,914.5
      - reset_edge
+   * - release-lane-2
+     - lme_lane
+     - signoff run --release on route-lane-13, PASS
+     - +59.6
+     - 0
+     - +5.3 (FF)
+     - -
+     - 0
+     - 1,868.4
+     - reset_edge
+   * - release-fitter-2
+     - lme_fitter
+     - signoff run --release on route-fitter-14, PASS
+     - +27.3
+     - 0
+     - +5.7 (FF)
+     - -
+     - 0
+     - 6,290.4
+     - reset_edge
+   * - release-top-2
+     - basenji_lme
+     - signoff run --release on route-top-19, FAIL on the die area goal alone
+     - +20.9
+     - 0
+     - +7.4 (FF)
+     - -
+     - 0
+     - 2,914.5
+     - reset_edge
 
 .. toctree::
 

@@ -102,6 +102,10 @@ hold misses to RVT::
    [INFO FLW-0110] Hold round 1 found 2 misses and swapped 1 cells.
    SIGNOFF OPEN basenji_lme (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 
+``signoff run --release`` on the same build then passed both partitions
+(release-lane-2, release-fitter-2, 28 passed each) and failed the top on the
+die area goal alone (release-top-2, 29 passed).
+
 The flow's final report reads -3.8 ps of hold at FF on ``s_axis_tvalid`` to
 ``u_ingest.count[1]_reg``, where sign-off reads +7.4 ps on the same path.
 The flow refers the input delays to one register for both corners and
@@ -147,5 +151,3 @@ Not checked
   disabled and does not time the path from ``rst_n`` through them. A session
   of its own, with those arcs enabled, read 297 ps to ``s_axis_tready`` and
   533 ps to ``m_axis_tvalid`` at SS, which the integration notes give.
-- ``signoff run --release`` was run on each level of this build after
-  make-signoff-6 (release-lane-2, release-fitter-2, release-top-2).
